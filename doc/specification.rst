@@ -1,0 +1,470 @@
+hartebeest-rob specification
+============================
+
+hartebeest-rob is the completion reorder buffer of the accelerator's CXL
+memory port. It takes host reads and atomics, gives each one of 128 internal
+tags, sends it by an address hash to one of four channel partitions, and
+returns completions in request order within each of eight streams. Snoop
+writebacks from the accelerator's cache pass through it to the channels, and a
+16-entry tracker holds back reads to a line until the line's writeback is
+committed. The block is built in ASAP7 for ``clk_port`` at 1.0625 GHz
+(0.941 ns).
+
+What the ports and registers do is specified in the interface page
+(``doc/interface.rst``). This page describes how the block does it: the
+units, the pipelines, the memories, clocks, resets, modes and the physical
+plan. Where the two pages meet, the interface page is the reference.
+
+Levels and units
+----------------
+
+There are two levels. ``rob_channel`` is hardened once and placed four times
+(``u_channel0`` to ``u_channel3``). ``rob_top`` holds everything else and the
+five SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Function
+   * - rob_top
+     - ``rob_request_ingress``
+     - host request capture, compare-and-swap pairing, address hash, tag
+       allocation, tag-table write
+   * -
+     - ``rob_tag_pool``
+     - free map of the 128 internal tags, with tags held after a channel reset
+   * -
+     - ``rob_tag_state``
+     - per-tag state with the release and channel-reset multiwrites, and the
+       search and park pipeline (stages S1 and S2)
+   * -
+     - ``rob_tracker``
+     - 16 writeback entries, content search with match flags, release mask
+   * -
+     - ``rob_dispatch``
+     - per-channel command and write-beat queues, credits, re-dispatch of
+       released reads
+   * -
+     - ``rob_stream_order``
+     - eight linked lists of tags in request order
+   * -
+     - ``rob_return_crossbar``
+     - beat capture, half-line assembly, return buffers, rotating crossbar
+       into the banks, bank port registers
+   * -
+     - ``rob_completion``
+     - head select, bank reads and forwarding, read-ahead buffer, completion
+       output
+   * -
+     - ``rob_config_node``
+     - ring node with the top's registers
+   * -
+     - ``rob_bank`` (x4), ``rob_tag_table``
+     - wrappers of ``fakeram7_64x256`` and ``fakeregfile_128x64``
+   * - rob_channel
+     - ``rob_channel_ingress``
+     - top-facing command, write-beat, return and acknowledge registers,
+       credit return
+   * -
+     - ``rob_cdc_fifo`` (x4)
+     - command, write-data, return and acknowledge crossings
+   * -
+     - ``rob_channel_scheduler``
+     - controller command issue, write buffer, same-line ordering, drain after
+       a port reset
+   * -
+     - ``rob_atomic_unit``
+     - four atomic slots, 64-bit fetch-and-op and compare-and-swap
+   * -
+     - ``rob_channel_return``
+     - read-beat capture and steering, atomic old value, acknowledge steering
+   * -
+     - ``rob_config_node``
+     - ring node with the channel's registers
+
+The common wrappers ``rob_clock_mux``, ``rob_clock_gate``, ``rob_sync`` (two
+flip-flop synchronizer) and ``rob_reset_sync`` stand at both levels.
+
+The sizing parameter is ``CROSSING_DEPTH`` of ``rob_channel``, the depth in
+entries of each crossing FIFO. Every even value from 6 to 12 works, with the
+same throughput. Its value is set from the first synthesis (see "Sizes").
+
+Normal operation
+----------------
+
+Reads
+~~~~~
+
+``rob_request_ingress`` registers each request transfer. A request is taken
+when a free tag is waiting in the tag pool's output register and stage S1 can
+move; ``host_req_ready`` is computed from registers only. At acceptance the
+request's line, host tag, word and opcode are written into the tag table at
+the new tag's row, the tag is appended to its stream's list, and its tag
+state is written (stream, channel, atomic flag). A request with a reserved
+opcode is marked complete with an error at acceptance and goes no further.
+
+The channel is the XOR fold of the line address given on the interface page.
+
+Stage S1 compares the line with all 16 tracker entries and latches one match
+flag for each valid entry. Stage S2 sends the read to its channel's command
+queue if no flag is left, and otherwise parks it in ``rob_tag_state`` with
+the index of the lowest flagged entry. Every release in flight clears its
+flags before S2 decides: the release mask of a cycle is applied to the flags
+that S1 latches in that cycle and to the flags that S2 reads in that cycle,
+and the same mask clears tracker entries and wakes parked tags at the end of
+that cycle. A read can therefore never park on an entry whose release it has
+already passed.
+
+A parked read is woken when its entry is released, whether or not another
+writeback to its line is still tracked. Woken reads go back through S1 and S2
+(re-dispatch), before new requests and lowest tag first, with the line read
+from the tag table. A read that still matches an entry parks again. The
+search, not the wake-up, decides that every earlier writeback to the line has
+been acknowledged, so the tracker needs no age order.
+
+Order is fixed at acceptance, when the tag joins its stream. Dispatch and
+channel order are free.
+
+Returns
+~~~~~~~
+
+Each partition sends up to one 128-bit beat per ``clk_port`` cycle, with its
+tag, beat index and a last flag. The top takes every beat. Two beats make a
+half-line: beats 0 and 1 are half 0, beats 2 and 3 are half 1. An atomic's
+single beat is half 0 with its upper 128 bits zero.
+
+Half ``h`` of tag ``T`` is stored in bank ``2*T[0] + h`` at row ``T[6:1]``.
+Each bank has one port register (chip enable, write enable, row and data)
+next to its pins, loaded at each edge with a write or a read and sampled by
+the SRAM at the next edge.
+
+Bank writes use a rotating crossbar: in cycle ``c`` partition ``p`` owns bank
+``(p + c) mod 4``. Each partition has a return buffer of four half-lines. In
+each cycle the oldest entry of the owner's buffer that belongs in the owned
+bank is moved into that bank's port register, unless a completion read takes
+the bank (see "Completions"). A partition thus meets every bank once in four
+cycles and can drain more than the 0.75 beat per ``clk_port`` cycle that its
+controller delivers.
+
+Returns never stall, and return space is reserved by the tag itself: every
+tag owns its line in the banks from acceptance until its completion is
+taken. The crossing FIFOs only match rates.
+
+A line is complete when its last beat is in the top's capture register. The
+tag's complete flag is set at the next edge.
+
+Completions
+~~~~~~~~~~~
+
+``rob_stream_order`` keeps, for each stream, a linked list of tags in
+acceptance order, with head and tail registers and one link register per tag.
+A stream is ready when its head tag's complete flag is set. The complete flag
+of a tag is kept in ``rob_tag_state`` and set by the last beat, by the
+channel-reset multiwrite or at acceptance for an error, so a line that
+completed before it became head is never missed, whichever tag it follows.
+
+``rob_completion`` picks a ready stream by round robin, pops its head and
+gives the line a slot of its read-ahead buffer (two lines, four half-lines).
+Two fetchers, one for each half, then fill the slot:
+
+- A half that has been written (its bank port register has held it) is read
+  from its bank.
+- A half that has not been written yet waits in the slot and is taken from
+  its bank's port register in the cycle in which that register holds it. It
+  is never read from the bank early.
+- An error completion or the missing half of an atomic needs no fetch.
+
+A bank read that meets a write of the owner partition in the same cycle loses
+the first time. After one loss it wins, unless the owner's return buffer
+holds more than one half-line, in which case the write still wins. With that
+rule a return buffer never holds more than four half-lines.
+
+The completion output register sends half 0 then half 1 (one beat for an
+atomic or an error). The host tag comes from the tag table, read when the
+line is granted. The tag is freed when the last beat is taken.
+
+Latency of a conflict-free read at the head of its stream, in ``clk_port``
+edges from the edge that takes its last beat into the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - last beat in the capture register
+   * - 1
+     - half-line in the return buffer; complete flag set
+   * - 2
+     - stream granted; read-ahead slot given; tag-table read address registered
+   * - 3
+     - half 0 read: bank port register loaded (or the half taken from a port register)
+   * - 4
+     - SRAM read; read data taken into the read-ahead slot at the end of the cycle
+   * - 5
+     - first completion beat valid at the port
+
+Half 1 of such a read is usually still in its return buffer at edge 2. It
+reaches its bank's port register at the latest three cycles after edge 1 and
+is taken from there, in time for the second beat at edge 6 or 7. The bound is
+seven edges, so two edges are spare.
+
+Atomics
+~~~~~~~
+
+Atomics are searched in the tracker like reads. An atomic that matches an
+entry holds stage S2, and with it the request port, until every matching
+entry is released; it never parks, because the tag table has no room for its
+operands. The operand (128 bits for a compare-and-swap: compare value in bits
+63:0, swap value in 127:64) travels in the command to the partition.
+
+In the partition, ``rob_atomic_unit`` holds up to four atomics. Each reads its
+line, computes on the addressed 64-bit word, writes the line back with a mask
+on that word's eight bytes, and returns the old value as a single beat.
+Commands behind an atomic to the same line wait in the partition until the
+atomic's write has been issued.
+
+Writebacks
+~~~~~~~~~~
+
+A writeback takes a free tracker entry at its first beat. Its beats go to the
+channel's write-beat queue as they arrive, and its write command follows the
+fourth beat into the command queue, so beats and commands stay in the same
+order. The entry is held until the controller's acknowledge crosses back.
+
+Up to four acknowledges arrive in one cycle, one from each partition. They
+are registered next to ``rob_tag_state`` and form a 16-bit release mask. The
+release is a content search over the 128 tag states, each parked tag
+comparing its wait index with the mask, and a multiwrite that clears the
+parked flag of every match and sets its re-dispatch flag. This is the search
+and multiwrite of the reference document on associative processing ("An
+Associative Parallel Processor", the sections on content search and
+multiwrite).
+
+The channel partition
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``clk_port`` half registers every signal from the top and
+pushes commands and write beats into their crossing FIFOs. It returns one
+credit to the top for each entry freed in each of these FIFOs, and
+``CROSSING_DEPTH`` credits of each kind after each of its resets, starting
+eight cycles after the reset ends. The top sends a command or a beat only
+with a credit in hand.
+
+The ``clk_mc`` half takes commands in queue order. A read is issued when the
+controller is ready. A writeback's four beats are first moved into a write
+buffer in the ``clk_mc`` half, then its command is issued and the beats
+follow. An atomic takes a free slot of the atomic unit and issues a read.
+A command whose line matches an atomic that has not issued its write waits,
+and so does every command behind it.
+
+Read beats are steered by identifier: line reads go to the return FIFO with
+their tag and beat index, and atomic reads to their slot. The atomic unit
+then issues its masked write (ahead of queued commands) and puts the old
+value into the return FIFO in a cycle without a read beat. Acknowledges of
+writebacks go to the acknowledge FIFO, those of atomic writes free their
+slot.
+
+The return path has no ready. It takes a beat at a ``clk_mc`` edge ``M``,
+writes it into the return FIFO at the next ``clk_mc`` edge, and the top
+captures it at the third ``clk_port`` edge after the first ``clk_port``
+edge that follows that write (two synchronizer edges, one FIFO read into the
+output register, one boundary register at the top). The FIFO is read as soon
+as it is not empty, and the read side is faster than the write side, so the
+FIFO never holds more than four beats at depth 6.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+     - Ports used
+   * - ``u_bank0`` to ``u_bank3``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - returned half-lines, by tag and half
+     - one port: return writes and completion reads
+   * - ``u_tag_table``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - line (bits 39:0), host tag (55:40), word (58:56), opcode (62:59)
+     - write at acceptance; read at completion and re-dispatch
+
+Every macro has a 218 ps access, 50 ps setup and 50 ps hold and only a typical
+timing view, so figures on their paths are estimates and take a 10% derate.
+The kit ships no usable model for either macro. ``rtl/models/`` holds the
+project's own, which the wrappers instantiate. Neither has a GDS, so both are
+black boxes in the layout decks.
+
+The tag table's read port is shared: a completion read wins over a
+re-dispatch read in the same cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Top port
+     - Partition port
+     - Period
+     - Reaches
+   * - ``clk_port``
+     - ``clk_port``, upper edge
+     - ``clk_port``, upper edge
+     - 0.941 ns
+     - the top and each partition's top-facing half
+   * - ``clk_mc0`` to ``clk_mc3``
+     - ``clk_mc0`` to ``clk_mc3``, bottom edge
+     - ``clk_mc``, bottom edge
+     - 1.25 ns
+     - one partition's controller-facing half
+   * - ``clk_ring``
+     - ``clk_ring``
+     - ``clk_ring``
+     - 10 ns
+     - ring nodes
+   * - ``scan_clk``
+     - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every flip-flop in shift mode
+
+The functional clocks are asynchronous to each other. Each level muxes each of
+the clocks it uses with ``scan_clk`` (``rob_clock_mux``, select
+``scan_mode``). The top muxes ``clk_port`` and ``clk_ring`` and passes its
+muxed ``clk_port`` to the partitions, so that one tree at the top reaches the
+partitions' clock pins. The top has no ``clk_mc`` flip-flops, so it passes
+``clk_mc0`` to ``clk_mc3`` straight to the partitions.
+
+Setup uncertainty is 28 ps on ``clk_port``, ``clk_ring`` and ``scan_clk`` and
+35 ps on ``clk_mc``; hold uncertainty is 8 ps.
+
+Every crossing between clocks goes through ``rob_sync`` (single bits and Gray
+pointers), ``rob_cdc_fifo`` (data, qualified by synchronized Gray pointers)
+or ``rob_reset_sync``. The constraints bound each crossing by a maximum delay
+of one period of the faster clock.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous. Each level synchronizes its own
+resets into each clock domain that needs them with ``rob_reset_sync`` (two
+flip-flops, synchronous assertion and release), and every register uses the
+synchronized reset synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. Wide data registers that are always written before they
+are read have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized into
+     - What a reset of this domain alone does
+   * - ``rst_port_n``
+     - ``clk_port`` at the top and in each partition; ``clk_mc`` in each
+       partition
+     - Clears the whole top and each partition's ``clk_port`` half, and the
+       command, write-data, return and acknowledge FIFOs. Each partition's
+       ``clk_mc`` half drops its queued commands, finishes a write burst it
+       has issued and enters drain: it issues nothing until every read, write
+       and atomic issued before the reset has been answered, and discards those
+       answers.
+   * - ``rst_mcK_n``
+     - ``clk_mc`` and ``clk_port`` in partition ``K``; ``clk_port`` at the top
+     - Clears partition ``K`` entirely, including its FIFOs. At the top it
+       clears channel ``K``'s queues, credits and return pipeline, completes
+       every tag outstanding on ``K`` with an error, drops writebacks to
+       ``K`` and releases their tracker entries. The top keeps this channel
+       flush for eight cycles after its synchronized reset ends, so that
+       requests already in S1, S2 and the re-dispatch pipeline are flushed
+       too. Errored tags rejoin the free map once partition ``K`` reports its
+       return path empty (``top_ret_idle``) after the flush.
+   * - ``rst_ring_n``
+     - ``clk_ring`` at both levels
+     - Returns the ring registers to their reset values.
+
+Minimum lengths. A reset must reach each domain that it clears and hold it
+long enough for both sides of every FIFO it clears to be in reset at the same
+time. A two-flip-flop synchronizer asserts at most three cycles of its clock
+after the pin falls and releases at most three cycles after it rises, so both
+sides overlap when the pin is low for more than three periods of the slowest
+clock involved. For ``rst_port_n`` and ``rst_mcK_n`` that clock is
+``clk_mc`` (1.25 ns): 3.75 ns, and one more cycle for the synchronous clear
+gives 5 ns. The specified minimum is twice that, 10 ns. ``rst_ring_n`` reaches
+only ``clk_ring``: four periods, 40 ns. The request pipeline at the top needs
+no longer reset, because the channel flush runs on for eight cycles.
+
+After a reset ends, the partition waits eight cycles before it returns its
+credits, so a top whose synchronizer releases one cycle later loses none.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_enable``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift; every flip-flop on ``scan_clk``
+
+Scan chains are stitched in the layout: four chains in each partition and
+four in the top. They are ordered by clock tree, with a lockup latch wherever
+a chain passes to another tree, and no chain ends on a synchronizer's first
+stage.
+
+Physical plan
+-------------
+
+The die is about 322 x 200 um. The four partitions abut the bottom edge in
+channel order, each about 69 x 97 um, 12 um apart, with ``mc_*`` pins on
+their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
+their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
+Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the
+``clk_port`` half above them.
+
+Above the partitions a strip of rows holds their capture and dispatch
+registers. The four banks stand in a row above that strip, in facing pairs
+(``u_bank0`` MY, ``u_bank1`` R0, ``u_bank2`` MY, ``u_bank3`` R0) so that each
+pair's pins face a shared logic column with its crossbar and port registers.
+``u_tag_table`` sits near the request ingress. The completion unit lies
+between the banks and the upper edge. The thermal sensor keep-out, 25 x 25 um
+with no cells and no routing on M1 to M5, sits right of center between the
+banks and the upper edge, and the completion bus crosses it on M6 and M7.
+Host and writeback pins take the upper edge (requests and writebacks left of
+the keep-out, completions right of it), ``clk_port`` near the middle of that
+edge, ``ring_in`` at the upper left and ``ring_out`` at the upper right.
+
+Power grid: ASAP7's M1 and M2 rails, M5 and M6 straps in the partition with
+its supply pins on M6, and M7 straps at the top joined to the partitions' M6
+and to M5 straps over the SRAMs' M4 supply pins. The 3% static drop is split
+as 2% at the top and 1% in the partition, with 3 mW for each bank and 1.5 mW
+for the tag table. Signal routing stops at M6 in the partition and at M7 at
+the top.
+
+Sizes
+-----
+
+The requirements estimate 24,000 placed cells per partition and 15,500 at the
+top. Placed cells run 15 to 20% above synthesized cells once the clock tree,
+repair and hold buffers are in. ``CROSSING_DEPTH`` is set from the first
+synthesis so that placed cells per partition come nearest 24,000; the top's
+planned size is corrected here if the first synthesis leaves it off. The
+figures are recorded in ``runs/``.
