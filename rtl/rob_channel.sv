@@ -1,7 +1,7 @@
 // Channel partition
 
 module rob_channel #(
-  parameter int CROSSING_DEPTH = 8
+  parameter int CROSSING_DEPTH = 10
 ) (
   input  logic         clk_port,
   input  logic         clk_mc,

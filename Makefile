@@ -1,0 +1,21 @@
+# hartebeest-rob build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+.PHONY: all help FORCE
+all: synth
+
+help:
+	@echo "make synth            both levels into build/synth (CROSSING_DEPTH=N to override the RTL's)"
+	@echo "make synth-channel    rob_channel alone"
+	@echo "make synth-top        rob_top, with rob_channel as a black box"
+	@echo "make synth-depths     rob_channel at each of SYNTH_DEPTHS, with a table of the counts"
+	@echo "make equiv-channel    rob_channel's netlist against its RTL (EQUIV_NETLIST=FILE for another)"
+
+# Stages redo on a change of content: each recipe compares a stamp of its inputs' sums and skips when it is
+# the same, so FORCE only makes make ask.
+FORCE:
+
+include $(ROOT)/tools/synth.mk
+-include $(ROOT)/flow/layout.mk
+-include $(ROOT)/model/model.mk

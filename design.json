@@ -1,0 +1,133 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/rob_sync.sv",
+    "rtl/rob_reset_sync.sv",
+    "rtl/rob_clock_mux.sv",
+    "rtl/rob_clock_gate.sv",
+    "rtl/rob_cdc_fifo.sv",
+    "rtl/rob_config_node.sv",
+    "rtl/rob_channel_ingress.sv",
+    "rtl/rob_channel_scheduler.sv",
+    "rtl/rob_atomic_unit.sv",
+    "rtl/rob_channel_return.sv",
+    "rtl/rob_channel.sv",
+    "rtl/rob_request_ingress.sv",
+    "rtl/rob_tag_pool.sv",
+    "rtl/rob_tag_state.sv",
+    "rtl/rob_tracker.sv",
+    "rtl/rob_dispatch.sv",
+    "rtl/rob_stream_order.sv",
+    "rtl/rob_return_crossbar.sv",
+    "rtl/rob_completion.sv",
+    "rtl/rob_bank.sv",
+    "rtl/rob_tag_table.sv",
+    "rtl/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_port",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_mc0",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_mc1",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_mc2",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_mc3",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_port_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mc0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mc1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mc2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mc3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rob_top_tb",
+    "files": [
+      "tb/rob_ref_model.sv",
+      "tb/rob_mc_model.sv",
+      "tb/rob_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rob_ref_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rob_top/config.mk",
+    "sdc": [
+      "constraints/rob_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,169 @@
+Constraints
+===========
+
+Each level has one SDC file, ``constraints/rob_top.sdc`` and ``constraints/rob_channel.sdc``, in ps and fF.
+Synthesis, the layout flow and sign-off all read the same file. It holds both modes and picks one from the
+variable ``SDC_MODE`` (a Tcl global or an environment variable), else from ``SIGNOFF_MODE``, which sign-off
+sets for each of its modes, else ``func``. Any other value stops the file with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_mode`` 0, ``scan_enable`` 0, ``scan_clk`` 0
+     - every functional clock
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_enable`` 1, every functional clock port 0
+     - ``scan_clk`` alone, through every ``rob_clock_mux``
+
+The case analysis on the ports does the selection at the clock muxes, so the files name no inner cell or
+pin. Synthesis builds each ``rob_clock_mux`` with a consensus term, through which the deselected clock would
+still reach the clock network as data, so the deselected clock ports are held at 0 too. At the top, the
+``clk_mc`` clocks go to the partitions without a mux. Holding them in shift mode keeps the partitions'
+``clk_mc`` pins quiet, where nothing behind them takes a clock in that mode.
+
+Set ``SDC_NO_DRIVERS`` to leave out the port drivers, as you should when you write a partition's timing
+views, because a view would otherwise carry the clock port's driver in every arc.
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+   * - ``clk_port``
+     - 941
+     - 28
+     - 8
+   * - ``clk_mc`` (partition), ``clk_mc0`` to ``clk_mc3`` (top)
+     - 1250
+     - 35
+     - 8
+   * - ``clk_ring``
+     - 10000
+     - 28
+     - 8
+   * - ``scan_clk``
+     - 10000
+     - 28
+     - 8
+
+Cells and nets are derated by 5% early and late. At the top, ``fakeram7_64x256`` and
+``fakeregfile_128x64`` have only a typical view, so their library cells take 10% each way. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+Port budgets
+------------
+
+A budget is the external delay of a port, counted from the mean clock arrival at the registers
+(``at_mean_arrival``). Minimum delays are 0.
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in and out (ps)
+   * - ``host_*``
+     - ``clk_port``
+     - 380
+   * - ``wb_*``
+     - ``clk_port``
+     - 470
+   * - ``mcK_*``
+     - ``clk_mcK``
+     - 560
+   * - ``ring_*``
+     - ``clk_ring``
+     - 5000
+   * - every port but clocks and mode pins, in shift mode
+     - ``scan_clk``
+     - 5000
+
+The partition's budgets follow from the top's:
+
+- ``top_*`` ports are registered on both sides. The path runs from a capture or dispatch register in the
+  strip above the partitions, across the strip, to a register behind the partition's pin (and back the same
+  way for outputs). Each side gets half of the ``clk_port`` period, 470 ps, so the budget is 470 ps. The top
+  side carries the longer wire, and the partition side the pin's buffer and the capture register.
+- ``mc_*`` pins lie right under the ``mcK_*`` die pins, so their budget is the top's 560 ps plus the short
+  top wire and its port buffer. A ``BUFx4_ASAP7_75t_R`` into 5 fF takes 24 ps at the slow corner with the
+  derate, which gives 585 ps.
+- ``ring_*`` ports keep 5000 ps, and every port keeps 5000 ps in shift mode.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in and out (ps)
+   * - ``top_*``
+     - ``clk_port``
+     - 470
+   * - ``mc_*``
+     - ``clk_mc``
+     - 585
+   * - ``ring_*``
+     - ``clk_ring``
+     - 5000
+   * - every port but clocks and mode pins, in shift mode
+     - ``scan_clk``
+     - 5000
+
+The partition's limits lock no port, so its sign-off configuration (``signoff/rob_channel.toml``) has to
+state these budgets, the driver and the load as its own ``[[timing.port]]`` entries. Without them sign-off
+cannot judge the partition's port delays and drivers.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it. There is no clock group and no blanket false
+path.
+
+- Resets. Each reset pin feeds only ``rob_reset_sync`` chains. It has an input delay of 0 on one clock and
+  a maximum delay of one period of the fastest clock it is synchronized into (941 ps for ``rst_port_n`` and
+  the channel resets, 10000 ps for ``rst_ring_n``), with hold cut.
+- Crossings. Each pair of asynchronous clocks with paths between them at that level gets
+  ``set_max_delay -ignore_clock_latency`` of the faster clock's period and a hold false path. An exception
+  must match paths, so a direction without a crossing gets none.
+- Scan ports. In ``func`` mode, once the layout has stitched the chains, ``scan_in`` and ``scan_out`` are cut,
+  because the chains carry nothing while ``scan_enable`` is 0 and the interface leaves ``scan_out``
+  unspecified outside shift mode.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Bound (ps)
+     - What crosses
+   * - partition
+     - ``clk_port``
+     - ``clk_mc``
+     - 941
+     - command and write-data words and write pointers, read pointers of the return and acknowledge FIFOs
+   * - partition
+     - ``clk_mc``
+     - ``clk_port``
+     - 941
+     - return and acknowledge words and write pointers, read pointers of the command and write-data FIFOs
+   * - partition
+     - ``clk_mc``
+     - ``clk_ring``
+     - 1250
+     - DROPPED and ATOMICS counters
+   * - top
+     - ``clk_port``
+     - ``clk_ring``
+     - 941
+     - WB_DROPPED and ERRORS counters
+
+No other pair crosses. At the top the ``clk_mc`` clocks meet other clocks only inside the partitions.
