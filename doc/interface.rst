@@ -564,7 +564,8 @@ Resets in traffic
        issued before the reset has been answered.
    * - ``rst_mcK_n`` alone
      - Every request outstanding on channel ``K`` completes with an error,
-       including requests accepted while the reset is in effect. Writebacks
+       including requests to ``K`` accepted while the reset is in effect and
+       up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises. Writebacks
        to channel ``K`` that are not yet acknowledged are dropped, counted in
        WB_DROPPED, and release their tracker entries. The other channels, and
        requests to channel ``K`` whose data had all reached the top, are not
@@ -575,7 +576,9 @@ Resets in traffic
        are lost. Traffic is not affected.
    * - several together
      - Each has its own effect; a port reset with a channel reset discards
-       everything, as a port reset alone does.
+       everything, as a port reset alone does. An atomic that a channel had
+       already started when a port reset came still writes its result; only
+       its completion is lost.
 
 Performance
 -----------

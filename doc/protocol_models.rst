@@ -242,10 +242,13 @@ Requests during the flush
 
 Atomics at a port reset
    The drain ("Resets", ``rst_port_n``) lets the partition issue nothing
-   until every command issued before the reset is answered. Decision: an
-   atomic whose read was issued before the reset never issues its write,
-   whether its read is answered before or during the drain. The count of
-   outstanding commands that the drain needs survives the port reset.
+   until every command issued before the reset is answered. The partition
+   finishes the read-modify-write of an atomic that holds a slot at the port
+   reset and discards its old value. The model is stricter: such an atomic
+   never issues its write, whether its read is answered before or during the
+   drain. It therefore checks the drain but not the memory effect of that
+   write. The count of outstanding commands that the drain needs survives
+   the port reset in both.
 
 Atomic old values
    The specification ("The channel partition") does not say whether an

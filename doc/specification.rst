@@ -114,8 +114,9 @@ the index of the lowest flagged entry. Every release in flight clears its
 flags before S2 decides: the release mask of a cycle is applied to the flags
 that S1 latches in that cycle and to the flags that S2 reads in that cycle,
 and the same mask clears tracker entries and wakes parked tags at the end of
-that cycle. A read can therefore never park on an entry whose release it has
-already passed.
+that cycle. While S2 holds (its command queue is full, or an atomic waits), it writes
+its masked flags back every cycle. A read can therefore never park on an
+entry whose release it has already passed.
 
 A parked read is woken when its entry is released, whether or not another
 writeback to its line is still tracked. Woken reads go back through S1 and S2
@@ -377,13 +378,16 @@ are read have no reset.
        ``clk_mc`` half drops its queued commands, finishes a write burst it
        has issued and enters drain: it issues nothing until every read, write
        and atomic issued before the reset has been answered, and discards those
-       answers.
+       answers. An atomic that holds a slot finishes its read-modify-write,
+       and its old value is discarded.
    * - ``rst_mcK_n``
      - ``clk_mc`` and ``clk_port`` in partition ``K``; ``clk_port`` at the top
      - Clears partition ``K`` entirely, including its FIFOs. At the top it
        clears channel ``K``'s queues, credits and return pipeline, completes
        every tag outstanding on ``K`` with an error, drops writebacks to
-       ``K`` and releases their tracker entries. The top keeps this channel
+       ``K`` and releases their tracker entries. The multiwrite clears the
+       parked and re-dispatch flags of every tag it completes, and the flush
+       wins over an atomic held in S2. The top keeps this channel
        flush for eight cycles after its synchronized reset ends, so that
        requests already in S1, S2 and the re-dispatch pipeline are flushed
        too. Errored tags rejoin the free map once partition ``K`` reports its
