@@ -561,7 +561,8 @@ Resets in traffic
        finish, with all four beats; reads and acknowledges that controllers
        return for commands issued before the reset are discarded (counted in
        DROPPED). Each channel issues no new command until every command it
-       issued before the reset has been answered.
+       issued before the reset has been answered. An atomic that a channel had
+       already started still writes its result; only its completion is lost.
    * - ``rst_mcK_n`` alone
      - Every request outstanding on channel ``K`` completes with an error,
        including requests to ``K`` accepted while the reset is in effect and
@@ -576,9 +577,7 @@ Resets in traffic
        are lost. Traffic is not affected.
    * - several together
      - Each has its own effect; a port reset with a channel reset discards
-       everything, as a port reset alone does. An atomic that a channel had
-       already started when a port reset came still writes its result; only
-       its completion is lost.
+       everything, as a port reset alone does.
 
 Performance
 -----------
