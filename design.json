@@ -105,7 +105,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=hazards +seed=2",
+      "+test=atomics +seed=3",
+      "+test=order +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset_port +seed=7",
+      "+test=reset_channel +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=parity +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

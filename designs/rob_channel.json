@@ -78,7 +78,16 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=hazards +seed=2",
+      "+test=atomics +seed=3",
+      "+test=order +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset_port +seed=7",
+      "+test=reset_channel +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=parity +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

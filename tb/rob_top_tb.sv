@@ -1,0 +1,2114 @@
+// Reorder buffer top-level testbench
+
+`timescale 1ns/1ps
+
+module rob_top_tb;
+
+  import rob_ref_pkg::*;
+  import rob_mc_pkg::*;
+
+  // Clocks and resets
+  logic         clk_port = 1'b0;
+  logic [3:0]   clk_mc = '0;
+  logic         clk_ring = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         rst_port_n = 1'b0;
+  logic [3:0]   rst_mc_n = '0;
+  logic         rst_ring_n = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_enable = 1'b0;
+  logic [19:0]  scan_in = '0;
+  wire  [19:0]  scan_out;
+
+  // Host requests and completions
+  logic         host_req_valid = 1'b0;
+  wire          host_req_ready;
+  logic [3:0]   host_req_opcode = '0;
+  logic [45:0]  host_req_addr = '0;
+  logic [15:0]  host_req_tag = '0;
+  logic [2:0]   host_req_stream = '0;
+  logic [63:0]  host_req_operand = '0;
+  wire          host_cpl_valid;
+  logic         host_cpl_ready = 1'b0;
+  wire  [255:0] host_cpl_data;
+  wire  [15:0]  host_cpl_tag;
+  wire  [2:0]   host_cpl_stream;
+  wire          host_cpl_last;
+  wire          host_cpl_error;
+
+  // Cache writebacks
+  logic         wb_valid = 1'b0;
+  wire          wb_ready;
+  logic [39:0]  wb_line = '0;
+  logic [127:0] wb_data = '0;
+  logic         wb_last = 1'b0;
+
+  // Channels
+  wire          mc_cmd_valid [4];
+  wire          mc_cmd_ready [4];
+  wire          mc_cmd_write [4];
+  wire  [39:0]  mc_cmd_line [4];
+  wire  [7:0]   mc_cmd_id [4];
+  wire          mc_wdata_valid [4];
+  wire          mc_wdata_ready [4];
+  wire  [127:0] mc_wdata_data [4];
+  wire  [15:0]  mc_wdata_mask [4];
+  wire          mc_wdata_last [4];
+  wire          mc_rdata_valid [4];
+  wire  [127:0] mc_rdata_data [4];
+  wire  [7:0]   mc_rdata_id [4];
+  wire          mc_rdata_last [4];
+  wire          mc_wack_valid [4];
+  wire  [7:0]   mc_wack_id [4];
+
+  // Configuration ring
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  wire          ring_out_valid;
+  wire  [7:0]   ring_out_data;
+
+  rob_top dut (
+    .clk_port         (clk_port),
+    .clk_mc0          (clk_mc[0]),
+    .clk_mc1          (clk_mc[1]),
+    .clk_mc2          (clk_mc[2]),
+    .clk_mc3          (clk_mc[3]),
+    .clk_ring         (clk_ring),
+    .scan_clk         (scan_clk),
+    .rst_port_n       (rst_port_n),
+    .rst_mc0_n        (rst_mc_n[0]),
+    .rst_mc1_n        (rst_mc_n[1]),
+    .rst_mc2_n        (rst_mc_n[2]),
+    .rst_mc3_n        (rst_mc_n[3]),
+    .rst_ring_n       (rst_ring_n),
+    .scan_mode        (scan_mode),
+    .scan_enable      (scan_enable),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .host_req_valid   (host_req_valid),
+    .host_req_ready   (host_req_ready),
+    .host_req_opcode  (host_req_opcode),
+    .host_req_addr    (host_req_addr),
+    .host_req_tag     (host_req_tag),
+    .host_req_stream  (host_req_stream),
+    .host_req_operand (host_req_operand),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_ready   (host_cpl_ready),
+    .host_cpl_data    (host_cpl_data),
+    .host_cpl_tag     (host_cpl_tag),
+    .host_cpl_stream  (host_cpl_stream),
+    .host_cpl_last    (host_cpl_last),
+    .host_cpl_error   (host_cpl_error),
+    .wb_valid         (wb_valid),
+    .wb_ready         (wb_ready),
+    .wb_line          (wb_line),
+    .wb_data          (wb_data),
+    .wb_last          (wb_last),
+    .mc0_cmd_valid    (mc_cmd_valid[0]),
+    .mc0_cmd_ready    (mc_cmd_ready[0]),
+    .mc0_cmd_write    (mc_cmd_write[0]),
+    .mc0_cmd_line     (mc_cmd_line[0]),
+    .mc0_cmd_id       (mc_cmd_id[0]),
+    .mc0_wdata_valid  (mc_wdata_valid[0]),
+    .mc0_wdata_ready  (mc_wdata_ready[0]),
+    .mc0_wdata_data   (mc_wdata_data[0]),
+    .mc0_wdata_mask   (mc_wdata_mask[0]),
+    .mc0_wdata_last   (mc_wdata_last[0]),
+    .mc0_rdata_valid  (mc_rdata_valid[0]),
+    .mc0_rdata_data   (mc_rdata_data[0]),
+    .mc0_rdata_id     (mc_rdata_id[0]),
+    .mc0_rdata_last   (mc_rdata_last[0]),
+    .mc0_wack_valid   (mc_wack_valid[0]),
+    .mc0_wack_id      (mc_wack_id[0]),
+    .mc1_cmd_valid    (mc_cmd_valid[1]),
+    .mc1_cmd_ready    (mc_cmd_ready[1]),
+    .mc1_cmd_write    (mc_cmd_write[1]),
+    .mc1_cmd_line     (mc_cmd_line[1]),
+    .mc1_cmd_id       (mc_cmd_id[1]),
+    .mc1_wdata_valid  (mc_wdata_valid[1]),
+    .mc1_wdata_ready  (mc_wdata_ready[1]),
+    .mc1_wdata_data   (mc_wdata_data[1]),
+    .mc1_wdata_mask   (mc_wdata_mask[1]),
+    .mc1_wdata_last   (mc_wdata_last[1]),
+    .mc1_rdata_valid  (mc_rdata_valid[1]),
+    .mc1_rdata_data   (mc_rdata_data[1]),
+    .mc1_rdata_id     (mc_rdata_id[1]),
+    .mc1_rdata_last   (mc_rdata_last[1]),
+    .mc1_wack_valid   (mc_wack_valid[1]),
+    .mc1_wack_id      (mc_wack_id[1]),
+    .mc2_cmd_valid    (mc_cmd_valid[2]),
+    .mc2_cmd_ready    (mc_cmd_ready[2]),
+    .mc2_cmd_write    (mc_cmd_write[2]),
+    .mc2_cmd_line     (mc_cmd_line[2]),
+    .mc2_cmd_id       (mc_cmd_id[2]),
+    .mc2_wdata_valid  (mc_wdata_valid[2]),
+    .mc2_wdata_ready  (mc_wdata_ready[2]),
+    .mc2_wdata_data   (mc_wdata_data[2]),
+    .mc2_wdata_mask   (mc_wdata_mask[2]),
+    .mc2_wdata_last   (mc_wdata_last[2]),
+    .mc2_rdata_valid  (mc_rdata_valid[2]),
+    .mc2_rdata_data   (mc_rdata_data[2]),
+    .mc2_rdata_id     (mc_rdata_id[2]),
+    .mc2_rdata_last   (mc_rdata_last[2]),
+    .mc2_wack_valid   (mc_wack_valid[2]),
+    .mc2_wack_id      (mc_wack_id[2]),
+    .mc3_cmd_valid    (mc_cmd_valid[3]),
+    .mc3_cmd_ready    (mc_cmd_ready[3]),
+    .mc3_cmd_write    (mc_cmd_write[3]),
+    .mc3_cmd_line     (mc_cmd_line[3]),
+    .mc3_cmd_id       (mc_cmd_id[3]),
+    .mc3_wdata_valid  (mc_wdata_valid[3]),
+    .mc3_wdata_ready  (mc_wdata_ready[3]),
+    .mc3_wdata_data   (mc_wdata_data[3]),
+    .mc3_wdata_mask   (mc_wdata_mask[3]),
+    .mc3_wdata_last   (mc_wdata_last[3]),
+    .mc3_rdata_valid  (mc_rdata_valid[3]),
+    .mc3_rdata_data   (mc_rdata_data[3]),
+    .mc3_rdata_id     (mc_rdata_id[3]),
+    .mc3_rdata_last   (mc_rdata_last[3]),
+    .mc3_wack_valid   (mc_wack_valid[3]),
+    .mc3_wack_id      (mc_wack_id[3]),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_controller
+    rob_mc_model #(.CHANNEL(k)) u_controller (
+      .clk         (clk_mc[k]),
+      .rst_n       (rst_mc_n[k]),
+      .cmd_valid   (mc_cmd_valid[k]),
+      .cmd_ready   (mc_cmd_ready[k]),
+      .cmd_write   (mc_cmd_write[k]),
+      .cmd_line    (mc_cmd_line[k]),
+      .cmd_id      (mc_cmd_id[k]),
+      .wdata_valid (mc_wdata_valid[k]),
+      .wdata_ready (mc_wdata_ready[k]),
+      .wdata_data  (mc_wdata_data[k]),
+      .wdata_mask  (mc_wdata_mask[k]),
+      .wdata_last  (mc_wdata_last[k]),
+      .rdata_valid (mc_rdata_valid[k]),
+      .rdata_data  (mc_rdata_data[k]),
+      .rdata_id    (mc_rdata_id[k]),
+      .rdata_last  (mc_rdata_last[k]),
+      .wack_valid  (mc_wack_valid[k]),
+      .wack_id     (mc_wack_id[k])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Bench state
+
+  rob_model model = null;
+  string    test_name = "workload";
+  int       seed = 1;
+  bit       bench_live = 1'b0;
+  longint   watchdog_ns = 60000;
+
+  typedef struct {
+    int        opcode;
+    bit [45:0] addr;
+    bit [15:0] tag;
+    int        stream;
+    bit [63:0] operand;
+    bit [63:0] swap;
+  } host_req_t;
+
+  host_req_t  host_queue[$];
+  host_req_t  host_driven = '{default: 0};
+  bit         host_driven_first_half = 1'b0;
+  bit         host_offering = 1'b0;
+  bit         cas_second = 1'b0;
+  int         host_rate_pct = 100;
+  request_rec last_request = null;
+
+  // completion ready: random percentage, or bursts of ready and not ready
+  int         cpl_ready_pct = 100;
+  int         cpl_burst_on = 0;
+  int         cpl_burst_off = 0;
+  int         cpl_burst_count = 0;
+
+  bit         cpl_prev_valid = 1'b0;
+  bit         cpl_prev_ready = 1'b0;
+  bit [255:0] cpl_prev_data = '0;
+  bit [15:0]  cpl_prev_tag = '0;
+  bit [2:0]   cpl_prev_stream = '0;
+  bit         cpl_prev_last = 1'b0;
+  bit         cpl_prev_error = 1'b0;
+  longint     cycles_all_tags = 0;
+
+  typedef struct {
+    line_t      line;
+    line_data_t data;
+  } wb_item_t;
+
+  wb_item_t   wb_queue[$];
+  wb_item_t   wb_driven = '{default: 0};
+  int         wb_driven_beat = 0;
+  int         wb_beat = 0;
+  bit         wb_offering = 1'b0;
+  int         wb_rate_pct = 100;
+  int         wb_gap_pct = 0;
+
+  // reset windows seen by the monitors
+  bit         port_reset_low = 1'b1;
+  bit         port_effect_done = 1'b0;
+  longint     port_fall_edge = -1;
+  longint     port_rise_edge = -1000;
+  bit         ring_reset_low = 1'b1;
+  longint     ring_fall_edge = -1;
+  longint     ring_rise_edge = -1000;
+
+  // ring
+  typedef struct {
+    bit [7:0] bytes [3];
+  } ring_packet_t;
+
+  typedef struct {
+    bit [7:0] value;
+    int       span;
+    bit       optional;
+  } ring_expect_t;
+
+  ring_packet_t ring_queue[$];
+  ring_packet_t ring_current = '{default: 0};
+  int           ring_next_byte = -1;
+  int           ring_idle_count = 0;
+  ring_expect_t ring_expect[longint];
+  bit [7:0]     ring_scratch [5] = '{default: 0};
+  int           ring_packets_checked = 0;
+
+  line_t        hot_lines[$];
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  task automatic wait_until(longint time_ps);
+    longint now;
+    now = now_ps();
+    if (time_ps > now)
+      #((time_ps - now) / 1000.0);
+  endtask
+
+  task automatic run_port_clock();
+    longint index;
+    index = 0;
+    forever begin
+      wait_until(port_edge_time(index));
+      clk_port = 1'b1;
+      wait_until(port_edge_time(index) + port_period_ps / 2);
+      clk_port = 1'b0;
+      index++;
+    end
+  endtask
+
+  task automatic run_mc_clock(int channel);
+    longint index;
+    index = 0;
+    forever begin
+      wait_until(mc_edge_time(channel, index));
+      clk_mc[channel] = 1'b1;
+      wait_until(mc_offset_ps[channel] + index * MC_PERIOD_PS + MC_PERIOD_PS / 2);
+      clk_mc[channel] = 1'b0;
+      index++;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    longint index;
+    index = 0;
+    forever begin
+      wait_until(ring_offset_ps + index * RING_PERIOD_PS);
+      clk_ring = 1'b1;
+      wait_until(ring_offset_ps + index * RING_PERIOD_PS + RING_PERIOD_PS / 2);
+      clk_ring = 1'b0;
+      index++;
+    end
+  endtask
+
+  function automatic longint port_edge_now();
+    return port_edge_at(now_ps());
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_port);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random values
+
+  function automatic line_t any_line();
+    return {8'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic line_t random_line(int channel);
+    return line_on_channel(any_line(), channel);
+  endfunction
+
+  function automatic line_data_t random_data();
+    line_data_t data;
+    data = '0;
+    for (int i = 0; i < 16; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic bit [15:0] random_tag();
+    if ($urandom_range(3, 0) == 0)
+      return 16'($urandom_range(7, 0));
+    return 16'($urandom);
+  endfunction
+
+  function automatic bit [63:0] edge_operand();
+    case ($urandom_range(9, 0))
+      0: return 64'h0;
+      1: return 64'h1;
+      2: return 64'hffff_ffff_ffff_ffff;
+      3: return 64'h7fff_ffff_ffff_ffff;
+      4: return 64'h8000_0000_0000_0000;
+      5: return 64'($urandom_range(255, 0));
+      default: return {$urandom, $urandom};
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Host request driver
+
+  function automatic void send_request(int opcode, line_t line, int word, int stream,
+                                       bit [63:0] operand = 0, bit [63:0] swap = 0);
+    host_req_t r;
+    r.opcode = opcode;
+    r.addr = {line, 3'(word), 3'($urandom_range(7, 0))};
+    r.tag = random_tag();
+    r.stream = stream;
+    r.operand = operand;
+    r.swap = swap;
+    host_queue.push_back(r);
+  endfunction
+
+  function automatic void send_read(line_t line, int stream);
+    send_request(OP_READ, line, $urandom_range(7, 0), stream);
+  endfunction
+
+  function automatic void host_flush();
+    host_queue.delete();
+    host_offering = 1'b0;
+    cas_second = 1'b0;
+  endfunction
+
+  function automatic bit port_blocked(longint port_edge);
+    return port_reset_low && port_edge > port_fall_edge + PORT_RESET_SYNC;
+  endfunction
+
+  always @(posedge clk_port) begin
+    longint port_edge;
+    port_edge = port_edge_now();
+    if (bench_live) begin
+      if (port_reset_low && !port_effect_done && port_edge > port_fall_edge + PORT_RESET_SYNC) begin
+        model.port_reset_effect();
+        port_effect_done = 1'b1;
+        host_flush();
+        wb_flush();
+      end
+      if (host_req_valid && host_req_ready) begin
+        if (port_blocked(port_edge))
+          bench_fail("request accepted while the port reset is in effect");
+        if (host_driven.opcode == OP_CAS && host_driven_first_half) begin
+          if (host_offering)
+            cas_second = 1'b1;
+        end else begin
+          last_request = model.accept_request(host_driven.opcode, host_driven.addr, host_driven.tag,
+                                              host_driven.stream, host_driven.operand, host_driven.swap, port_edge);
+          if (host_offering) begin
+            void'(host_queue.pop_front());
+            host_offering = 1'b0;
+            cas_second = 1'b0;
+          end
+        end
+      end
+      if (!host_offering && host_queue.size() > 0 && $urandom_range(99, 0) < host_rate_pct) begin
+        host_offering = 1'b1;
+        cas_second = 1'b0;
+      end
+      if (host_offering) begin
+        host_driven = host_queue[0];
+        host_driven_first_half = (host_driven.opcode == OP_CAS) && !cas_second;
+        host_req_valid <= 1'b1;
+        host_req_opcode <= 4'(host_driven.opcode);
+        host_req_addr <= host_driven.addr;
+        host_req_tag <= host_driven.tag;
+        host_req_stream <= 3'(host_driven.stream);
+        host_req_operand <= host_driven_first_half ? host_driven.operand
+                          : (host_driven.opcode == OP_CAS ? host_driven.swap : host_driven.operand);
+      end else begin
+        host_req_valid <= 1'b0;
+        host_req_opcode <= 4'($urandom);
+        host_req_addr <= {14'($urandom), $urandom};
+      end
+      if (model.outstanding >= 128)
+        cycles_all_tags++;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Completion port
+
+  always @(posedge clk_port) begin
+    longint port_edge;
+    port_edge = port_edge_now();
+    if (bench_live) begin
+      if (port_blocked(port_edge) && host_cpl_valid && host_cpl_ready)
+        bench_fail("completion beat taken while the port reset is in effect");
+      if (cpl_prev_valid && !cpl_prev_ready && !port_reset_low && port_edge > port_rise_edge + 1) begin
+        if (!host_cpl_valid)
+          bench_fail("host_cpl_valid dropped while host_cpl_ready was low");
+        else if (host_cpl_data != cpl_prev_data || host_cpl_tag != cpl_prev_tag ||
+                 host_cpl_stream != cpl_prev_stream || host_cpl_last != cpl_prev_last ||
+                 host_cpl_error != cpl_prev_error)
+          bench_fail("completion outputs changed while host_cpl_ready was low");
+      end
+      if (!port_blocked(port_edge))
+        model.observe_completion(port_edge, host_cpl_valid, host_cpl_ready, host_cpl_data, host_cpl_tag,
+                                 int'(host_cpl_stream), host_cpl_last, host_cpl_error);
+      cpl_prev_valid = host_cpl_valid;
+      cpl_prev_ready = host_cpl_ready;
+      cpl_prev_data = host_cpl_data;
+      cpl_prev_tag = host_cpl_tag;
+      cpl_prev_stream = host_cpl_stream;
+      cpl_prev_last = host_cpl_last;
+      cpl_prev_error = host_cpl_error;
+      if (cpl_burst_on > 0) begin
+        cpl_burst_count++;
+        if (cpl_burst_count >= cpl_burst_on + cpl_burst_off)
+          cpl_burst_count = 0;
+        host_cpl_ready <= (cpl_burst_count < cpl_burst_on);
+      end else begin
+        host_cpl_ready <= ($urandom_range(99, 0) < cpl_ready_pct);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Writeback driver
+
+  function automatic void send_writeback(line_t line, line_data_t data);
+    wb_item_t w;
+    w.line = line;
+    w.data = data;
+    wb_queue.push_back(w);
+  endfunction
+
+  function automatic void wb_flush();
+    wb_queue.delete();
+    wb_offering = 1'b0;
+    wb_beat = 0;
+  endfunction
+
+  always @(posedge clk_port) begin
+    longint port_edge;
+    port_edge = port_edge_now();
+    if (bench_live) begin
+      if (wb_valid && wb_ready) begin
+        if (port_blocked(port_edge))
+          bench_fail("writeback beat accepted while the port reset is in effect");
+        if (wb_driven_beat == 0)
+          void'(model.accept_writeback(wb_driven.line, wb_driven.data, port_edge));
+        if (wb_offering) begin
+          wb_offering = 1'b0;
+          wb_beat++;
+          if (wb_beat == 4) begin
+            void'(wb_queue.pop_front());
+            wb_beat = 0;
+          end
+        end
+      end
+      if (!wb_offering && wb_queue.size() > 0) begin
+        if (wb_beat == 0 ? ($urandom_range(99, 0) < wb_rate_pct) : ($urandom_range(99, 0) >= wb_gap_pct))
+          wb_offering = 1'b1;
+      end
+      if (wb_offering) begin
+        wb_driven = wb_queue[0];
+        wb_driven_beat = wb_beat;
+        wb_valid <= 1'b1;
+        wb_line <= wb_driven.line;
+        wb_data <= wb_driven.data[128*wb_beat +: 128];
+        wb_last <= (wb_beat == 3);
+      end else begin
+        wb_valid <= 1'b0;
+        wb_last <= 1'($urandom);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Configuration ring
+
+  function automatic void ring_expected_read(int node, bit [7:0] address, output bit [7:0] value,
+                                             output int span);
+    value = 8'h00;
+    span = 0;
+    if (node == 0) begin
+      case (address)
+        8'h00: value = 8'hb7;
+        8'h01: value = ring_scratch[0];
+        8'h02: begin
+          value = 8'(model.wb_dropped_low);
+          span = model.wb_dropped_high - model.wb_dropped_low;
+        end
+        8'h03: value = 8'(model.errors_taken);
+        default: value = 8'h00;
+      endcase
+    end else begin
+      mc_controller c;
+      c = controllers[node - 1];
+      case (address)
+        8'h00: value = 8'hc5;
+        8'h01: value = ring_scratch[node];
+        8'h02: begin
+          value = 8'(c.dropped_low);
+          span = c.dropped_high - c.dropped_low;
+        end
+        8'h03: begin
+          value = 8'(c.atomic_acked);
+          span = c.atomic_reads - c.atomic_acked;
+        end
+        default: value = 8'h00;
+      endcase
+    end
+  endfunction
+
+  function automatic void ring_launch(longint ring_edge, bit optional);
+    ring_expect_t x [3];
+    bit           write;
+    bit           done;
+    int           hop;
+    for (int i = 0; i < 3; i++) begin
+      x[i].value = ring_current.bytes[i];
+      x[i].span = 0;
+      x[i].optional = optional;
+    end
+    write = ring_current.bytes[0][7];
+    done = ring_current.bytes[0][6];
+    hop = int'(ring_current.bytes[0][5:3]);
+    if (!done) begin
+      if (hop >= 5) begin
+        x[0].value[5:3] = 3'(hop - 5);
+      end else begin
+        x[0].value[6] = 1'b1;
+        x[0].value[5:3] = 3'b000;
+        if (write) begin
+          if (ring_current.bytes[1] == 8'h01 && !optional)
+            ring_scratch[hop] = ring_current.bytes[2];
+        end else begin
+          bit [7:0] value;
+          int span;
+          ring_expected_read(hop, ring_current.bytes[1], value, span);
+          x[2].value = value;
+          x[2].span = span;
+        end
+      end
+    end
+    for (int i = 0; i < 3; i++)
+      ring_expect[ring_edge + 6 + i] = x[i];
+  endfunction
+
+  function automatic void ring_send(bit write, int hop, bit [7:0] address, bit [7:0] data,
+                                    bit done = 1'b0);
+    ring_packet_t p;
+    p.bytes[0] = {write, done, 3'(hop), 3'b000};
+    p.bytes[1] = address;
+    p.bytes[2] = data;
+    ring_queue.push_back(p);
+  endfunction
+
+  always @(posedge clk_ring) begin
+    longint ring_edge;
+    ring_edge = ring_edge_at(now_ps());
+    if (bench_live) begin
+      // check the byte leaving the ring
+      if (ring_expect.exists(ring_edge)) begin
+        ring_expect_t x;
+        x = ring_expect[ring_edge];
+        ring_expect.delete(ring_edge);
+        if (!x.optional) begin
+          if (!ring_out_valid)
+            bench_fail($sformatf("ring byte expected at ring edge %0d is missing", ring_edge));
+          else if (x.span >= 256)
+            ;
+          else if (8'(ring_out_data - x.value) > 8'(x.span) || (x.span == 0 && ring_out_data != x.value))
+            bench_fail($sformatf("ring byte %h at ring edge %0d, expected %h (range %0d)",
+                                 ring_out_data, ring_edge, x.value, x.span));
+          ring_packets_checked++;
+        end
+      end else if (ring_out_valid) begin
+        if (!(ring_edge > ring_fall_edge && ring_edge <= ring_fall_edge + 4))
+          bench_fail($sformatf("unexpected ring byte %h at ring edge %0d", ring_out_data, ring_edge));
+      end
+      if (ring_reset_low && ring_edge > ring_fall_edge + 4 && ring_out_valid)
+        bench_fail("ring_out_valid high while the ring reset is in effect");
+
+      // drive the next byte
+      if (ring_next_byte < 0 && ring_queue.size() > 0 && ring_idle_count >= 1) begin
+        ring_current = ring_queue.pop_front();
+        ring_next_byte = 0;
+        if (!ring_reset_low)
+          ring_launch(ring_edge, ring_edge <= ring_rise_edge + 17);
+      end
+      if (ring_next_byte >= 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_current.bytes[ring_next_byte];
+        ring_idle_count = 0;
+        ring_next_byte++;
+        if (ring_next_byte == 3)
+          ring_next_byte = -1;
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 8'($urandom);
+        ring_idle_count++;
+      end
+    end
+  end
+
+  task automatic ring_wait_idle();
+    int waited;
+    waited = 0;
+    while (ring_queue.size() > 0 || ring_next_byte >= 0 || ring_expect.size() > 0) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 2000)
+        bench_fail("ring traffic did not finish");
+    end
+  endtask
+
+  // Read every counter of every node; call only with traffic stopped
+  task automatic ring_read_counters();
+    bench_note($sformatf("reading counters: WB_DROPPED %0d to %0d, ERRORS %0d", model.wb_dropped_low,
+                         model.wb_dropped_high, model.errors_taken));
+    for (int k = 0; k < 4; k++)
+      bench_note($sformatf("  channel %0d: DROPPED %0d to %0d, ATOMICS %0d to %0d", k, controllers[k].dropped_low,
+                           controllers[k].dropped_high, controllers[k].atomic_acked, controllers[k].atomic_reads));
+    for (int node = 0; node < 5; node++) begin
+      ring_send(1'b0, node, 8'h02, 8'h00);
+      ring_send(1'b0, node, 8'h03, 8'h00);
+    end
+    ring_wait_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic port_reset(real length_ns);
+    longint t;
+    t = now_ps();
+    rst_port_n = 1'b0;
+    port_reset_low = 1'b1;
+    port_effect_done = 1'b0;
+    port_fall_edge = port_edge_at(t);
+    for (int k = 0; k < 4; k++)
+      controllers[k].port_reset_fall(t);
+    host_flush();
+    wb_flush();
+    #(length_ns);
+    t = now_ps();
+    rst_port_n = 1'b1;
+    port_reset_low = 1'b0;
+    port_rise_edge = port_edge_at(t) + 1;
+    for (int k = 0; k < 4; k++)
+      controllers[k].port_reset_rise(t);
+    bench_note($sformatf("port reset %0.3f ns, port edges %0d to %0d", length_ns, port_fall_edge, port_rise_edge));
+    fork
+      check_ready_after_port_reset(port_rise_edge);
+    join_none
+  endtask
+
+  // Ports may refuse transfers for at most 16 cycles after the pin rises
+  task automatic check_ready_after_port_reset(longint rise_edge);
+    bit request_seen;
+    bit writeback_seen;
+    request_seen = 1'b0;
+    writeback_seen = 1'b0;
+    wait_until(port_edge_time(rise_edge) + 10);
+    while (port_edge_now() < rise_edge + 17) begin
+      @(posedge clk_port);
+      if (!rst_port_n || port_rise_edge != rise_edge)
+        return;
+      request_seen |= host_req_ready;
+      writeback_seen |= wb_ready;
+    end
+    if (!request_seen)
+      bench_fail("host_req_ready not seen high within 16 cycles after the port reset ended");
+    if (!writeback_seen)
+      bench_fail("wb_ready not seen high within 16 cycles after the port reset ended");
+  endtask
+
+  task automatic channel_reset(int channel, real length_ns);
+    rst_mc_n[channel] = 1'b0;
+    model.channel_reset_fall(channel, now_ps());
+    #(length_ns);
+    rst_mc_n[channel] = 1'b1;
+    model.channel_reset_rise(channel, now_ps());
+    bench_note($sformatf("channel %0d reset %0.3f ns", channel, length_ns));
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    longint ring_edge;
+    ring_edge = ring_edge_at(now_ps());
+    rst_ring_n = 1'b0;
+    ring_reset_low = 1'b1;
+    ring_fall_edge = ring_edge;
+    begin
+      longint due[$];
+      foreach (ring_expect[e])
+        due.push_back(e);
+      foreach (due[i]) begin
+        if (due[i] > ring_edge + 4)
+          ring_expect.delete(due[i]);
+        else if (due[i] > ring_edge)
+          ring_expect[due[i]].optional = 1'b1;
+      end
+    end
+    for (int i = 0; i < 5; i++)
+      ring_scratch[i] = 8'h00;
+    #(length_ns);
+    rst_ring_n = 1'b1;
+    ring_reset_low = 1'b0;
+    ring_rise_edge = ring_edge_at(now_ps()) + 1;
+    bench_note($sformatf("ring reset %0.3f ns", length_ns));
+  endtask
+
+  // All resets together, each at its own length
+  task automatic all_resets(real port_ns, real channel_ns, real ring_ns);
+    fork
+      port_reset(port_ns);
+      channel_reset(0, channel_ns);
+      channel_reset(1, channel_ns);
+      channel_reset(2, channel_ns);
+      channel_reset(3, channel_ns);
+      ring_reset(ring_ns);
+    join
+  endtask
+
+  // ------------------------------------------------------------------
+  // Controls and waits
+
+  function automatic void set_controllers(int cmd_pct, int wdata_pct, int read_min, int read_max,
+                                          int ack_min, int ack_max, int gap);
+    for (int k = 0; k < 4; k++) begin
+      controllers[k].cmd_ready_pct = cmd_pct;
+      controllers[k].wdata_ready_pct = wdata_pct;
+      controllers[k].read_latency_min = read_min;
+      controllers[k].read_latency_max = read_max;
+      controllers[k].ack_latency_min = ack_min;
+      controllers[k].ack_latency_max = ack_max;
+      controllers[k].gap_pct = gap;
+    end
+  endfunction
+
+  function automatic void hold_all(bit reads, bit acks);
+    for (int k = 0; k < 4; k++) begin
+      controllers[k].hold_reads = reads;
+      controllers[k].hold_acks = acks;
+    end
+  endfunction
+
+  function automatic void release_all(longint at_ps);
+    for (int k = 0; k < 4; k++) begin
+      controllers[k].hold_reads = 0;
+      controllers[k].hold_acks = 0;
+      controllers[k].hold_odd_tags = 0;
+      controllers[k].release_reads(at_ps);
+      controllers[k].release_acks(at_ps);
+    end
+  endfunction
+
+  function automatic bit quiet();
+    if (host_queue.size() != 0 || host_offering || wb_queue.size() != 0 || wb_offering || wb_beat != 0)
+      return 0;
+    if (model.outstanding != 0 || model.open_writebacks != 0)
+      return 0;
+    for (int k = 0; k < 4; k++)
+      if (!controllers[k].idle())
+        return 0;
+    return !host_cpl_valid;
+  endfunction
+
+  function automatic void dump_state();
+    bench_note($sformatf("state: host queue %0d offering %0d ready %0d, writeback queue %0d beat %0d ready %0d, outstanding %0d, open writebacks %0d",
+                         host_queue.size(), host_offering, host_req_ready, wb_queue.size(), wb_beat, wb_ready,
+                         model.outstanding, model.open_writebacks));
+    for (int s = 0; s < 8; s++)
+      if (model.streams[s].size() > 0)
+        bench_note($sformatf("  stream %0d: %0d waiting, head %s itag %0d answered %0d", s, model.streams[s].size(),
+                             model.streams[s][0].describe(), model.streams[s][0].itag, model.streams[s][0].answered));
+    for (int k = 0; k < 4; k++)
+      bench_note($sformatf("  channel %0d: %0d unanswered, %0d queued, %0d reads waiting, %0d acks waiting",
+                           k, controllers[k].outstanding.size(), controllers[k].pending.size(),
+                           controllers[k].read_pool.size(), controllers[k].ack_pool.size()));
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk_port);
+      waited++;
+      if (waited > limit) begin
+        dump_state();
+        bench_fail($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_read_command(int channel, line_t line, output mc_command command);
+    int waited;
+    waited = 0;
+    command = controllers[channel].find_read(line);
+    while (command == null) begin
+      @(posedge clk_mc[channel]);
+      waited++;
+      if (waited > 400)
+        bench_fail($sformatf("read of line %h never reached channel %0d", line, channel));
+      command = controllers[channel].find_read(line);
+    end
+  endtask
+
+  task automatic wait_write_done(int channel, line_t line, output mc_command command);
+    int waited;
+    waited = 0;
+    command = controllers[channel].find_ack(line);
+    while (command == null) begin
+      @(posedge clk_mc[channel]);
+      waited++;
+      if (waited > 400)
+        bench_fail($sformatf("write of line %h never completed on channel %0d", line, channel));
+      command = controllers[channel].find_ack(line);
+    end
+  endtask
+
+  task automatic wait_outstanding(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.outstanding < count) begin
+      @(posedge clk_port);
+      waited++;
+      if (waited > limit) begin
+        dump_state();
+        bench_fail($sformatf("%s: only %0d requests accepted, expected %0d", what, model.outstanding, count));
+      end
+    end
+  endtask
+
+  // Controller edge whose beat reaches the top at a given clk_port edge, or -1
+  function automatic longint mc_edge_for_arrival(int channel, longint arrival);
+    longint first;
+    first = mc_edge_at(channel, port_edge_time(arrival)) - 8;
+    for (longint m = first; m < first + 10; m++)
+      if (top_arrival_edge(channel, mc_edge_time(channel, m)) == arrival)
+        return m;
+    return -1;
+  endfunction
+
+  // Start streaming a held read at a controller edge, with its last beat taken four edges later
+  function automatic void answer_at(int channel, mc_command command, longint mc_edge);
+    command.ready_ps = mc_edge_time(channel, mc_edge);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Random traffic
+
+  typedef struct {
+    int read_weight;
+    int atomic_weight;
+    int cas_weight;
+    int reserved_weight;
+    int wb_pct;
+    int hot_pct;
+    int queue_depth;
+    int streams;
+  } traffic_t;
+
+  function automatic line_t pick_line(traffic_t p);
+    if (hot_lines.size() > 0 && $urandom_range(99, 0) < p.hot_pct)
+      return hot_lines[$urandom_range(hot_lines.size() - 1, 0)];
+    return any_line();
+  endfunction
+
+  function automatic void push_random_request(traffic_t p);
+    int total;
+    int pick;
+    line_t line;
+    int word;
+    int stream;
+    total = p.read_weight + p.atomic_weight + p.cas_weight + p.reserved_weight;
+    pick = $urandom_range(total - 1, 0);
+    line = pick_line(p);
+    word = $urandom_range(7, 0);
+    stream = $urandom_range(p.streams - 1, 0);
+    if (pick < p.read_weight) begin
+      send_read(line, stream);
+    end else if (pick < p.read_weight + p.atomic_weight) begin
+      send_request($urandom_range(OP_SWAP, OP_ADD), line, word, stream, edge_operand());
+    end else if (pick < p.read_weight + p.atomic_weight + p.cas_weight) begin
+      bit [63:0] compare;
+      compare = $urandom_range(1, 0) ? model.current_line(line)[64*word +: 64] : edge_operand();
+      send_request(OP_CAS, line, word, stream, compare, edge_operand());
+    end else begin
+      send_request($urandom_range(15, 11), line, word, stream, edge_operand());
+    end
+  endfunction
+
+  task automatic run_traffic(traffic_t p, int cycles);
+    repeat (cycles) begin
+      @(posedge clk_port);
+      while (host_queue.size() < p.queue_depth)
+        push_random_request(p);
+      if (wb_queue.size() < 2 && $urandom_range(99, 0) < p.wb_pct)
+        send_writeback(pick_line(p), random_data());
+    end
+  endtask
+
+  function automatic void make_hot_lines(int count);
+    hot_lines.delete();
+    for (int i = 0; i < count; i++)
+      hot_lines.push_back(random_line(i % 4));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // End of run checks
+
+  // Every tracker entry must be free: sixteen writebacks are taken, the seventeenth is not
+  task automatic check_tracker_capacity();
+    int start_count;
+    hold_all(1'b0, 1'b1);
+    start_count = model.accepted_writebacks;
+    for (int i = 0; i < 17; i++)
+      send_writeback(random_line(i % 4), random_data());
+    begin
+      int waited;
+      waited = 0;
+      while (model.accepted_writebacks < start_count + 16) begin
+        @(posedge clk_port);
+        waited++;
+        if (waited > 400) begin
+          dump_state();
+          bench_fail($sformatf("tracker took only %0d writebacks with every acknowledge held",
+                               model.accepted_writebacks - start_count));
+        end
+      end
+    end
+    wait_cycles(60);
+    if (model.accepted_writebacks != start_count + 16)
+      bench_fail("a seventeenth writeback was accepted while all 16 tracker entries were in use");
+    release_all(now_ps());
+    wait_quiet(2000, "tracker capacity check");
+  endtask
+
+  // Every internal tag must be free: 128 reads are taken, the 129th is not
+  task automatic check_tag_capacity();
+    hold_all(1'b1, 1'b0);
+    for (int i = 0; i < 129; i++)
+      send_read(any_line(), i % 8);
+    wait_outstanding(128, 1200, "tag capacity check");
+    wait_cycles(60);
+    if (model.outstanding != 128) begin
+      int issued;
+      issued = 0;
+      for (int k = 0; k < 4; k++)
+        issued += controllers[k].outstanding.size();
+      bench_fail($sformatf("a 129th request was accepted at edge %0d while all 128 internal tags were in use (reads at the channels: %0d)",
+                           last_request.accept_edge, issued));
+    end
+    release_all(now_ps());
+    wait_quiet(4000, "tag capacity check");
+  endtask
+
+  task automatic final_checks();
+    set_controllers(100, 100, 4, 20, 2, 12, 0);
+    release_all(now_ps());
+    host_rate_pct = 100;
+    wb_rate_pct = 100;
+    wb_gap_pct = 0;
+    cpl_burst_on = 0;
+    cpl_ready_pct = 100;
+    wait_quiet(20000, "end of run");
+    check_tracker_capacity();
+    check_tag_capacity();
+    wait_cycles(40);
+    if (host_cpl_valid)
+      bench_fail("completion offered with no request outstanding");
+    foreach (model.lines[line]) begin
+      line_data_t actual;
+      actual = controllers[channel_of(line)].read_memory(line);
+      if (actual != model.lines[line].versions[$])
+        bench_fail($sformatf("memory of line %h differs from the reference model", line));
+    end
+    model.final_check();
+    for (int k = 0; k < 4; k++) begin
+      controllers[k].final_check();
+      bench_note($sformatf("channel %0d served %0d reads and %0d writes", k, controllers[k].reads_done,
+                           controllers[k].writes_done));
+    end
+    ring_wait_idle();
+    bench_note($sformatf("totals: %0d reads, %0d atomics, %0d errors, %0d writebacks, %0d parked reads, %0d ring bytes checked",
+                         model.completed_reads, model.completed_atomics, model.completed_errors,
+                         model.accepted_writebacks, model.parked_reads, ring_packets_checked));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: workload
+
+  task automatic test_workload();
+    traffic_t mixed;
+    real      cycles_per_line;
+    int       isolated_max;
+    longint   first;
+    longint   last;
+
+    model.measure_latency = 1;
+
+    // R4: throughput with requests waiting on every stream and completions taken at once
+    bench_note("R4 throughput phase");
+    set_controllers(100, 100, 6, 16, 2, 8, 0);
+    cpl_ready_pct = 100;
+    model.group = 1;
+    for (int i = 0; i < 1400; i++)
+      send_read(any_line(), i % 8);
+    wait_quiet(20000, "throughput phase");
+    model.group = 0;
+    if (model.group_done_edges.size() < 1300)
+      bench_fail("throughput phase completed too few reads");
+    first = model.group_done_edges[100];
+    last = model.group_done_edges[1200];
+    cycles_per_line = real'(last - first) / 1100.0;
+    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", 1100, last - first));
+
+    // R4: isolated reads at the head of their streams for the latency figure
+    bench_note("R4 head latency phase");
+    for (int i = 0; i < 48; i++) begin
+      set_controllers(100, 100, 2 + i % 7, 2 + i % 7 + $urandom_range(20, 0), 2, 8, 0);
+      send_read(random_line(i % 4), $urandom_range(7, 0));
+      wait_quiet(600, "isolated read");
+      wait_cycles($urandom_range(7, 0));
+    end
+    isolated_max = model.latency_max;
+    bench_note($sformatf("isolated reads: %0d measured, largest latency %0d", model.latency_count, isolated_max));
+
+    // R7: sustained mixed traffic with writebacks and parked reads
+    bench_note("R7 mixed traffic phase");
+    make_hot_lines(24);
+    set_controllers(90, 90, 4, 40, 10, 60, 10);
+    cpl_ready_pct = 85;
+    mixed = '{read_weight: 60, atomic_weight: 12, cas_weight: 4, reserved_weight: 3, wb_pct: 14,
+              hot_pct: 50, queue_depth: 3, streams: 8};
+    run_traffic(mixed, 3200);
+    wait_quiet(6000, "mixed traffic");
+    bench_note($sformatf("parked reads so far: %0d", model.parked_reads));
+    if (model.parked_reads < 20)
+      bench_fail("workload produced fewer than 20 reads behind a tracked writeback");
+
+    $display("FIGURE port_cycles_per_line %0.2f", cycles_per_line);
+    $display("FIGURE head_latency_cycles %0.2f", real'(model.latency_max));
+    bench_note($sformatf("head latency over %0d reads: largest %0d (isolated phase %0d)",
+                         model.latency_count, model.latency_max, isolated_max));
+    for (int i = 0; i < 32; i++)
+      if (model.latency_hist[i] > 0)
+        bench_note($sformatf("  latency %0d: %0d reads", i, model.latency_hist[i]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: hazards
+
+  task automatic test_hazards();
+    traffic_t mixed;
+    set_controllers(100, 100, 4, 12, 2, 8, 0);
+
+    // R1: lost wake-up, with the acknowledge placed in each cycle of the read's search
+    bench_note("R1 acknowledge swept across the search of a read to its line");
+    for (int offset = -6; offset <= 14; offset++) begin
+      int        channel;
+      line_t     line;
+      mc_command write;
+      longint    ack_ps;
+      channel = (offset + 6) % 4;
+      line = random_line(channel);
+      controllers[channel].hold_acks = 1;
+      send_writeback(line, random_data());
+      wait_write_done(channel, line, write);
+      ack_ps = mc_edge_time(channel, mc_edge_at(channel, now_ps()) + 30);
+      write.ready_ps = ack_ps;
+      wait_until(ack_ps + offset * port_period_ps - port_period_ps / 2);
+      send_read(line, (offset + 6) % 8);
+      wait_quiet(600, $sformatf("R1 offset %0d", offset));
+      controllers[channel].hold_acks = 0;
+    end
+
+    // R2: four acknowledges reaching the top in one clk_port cycle
+    bench_note("R2 four acknowledges in one cycle");
+    begin
+      int aligned;
+      aligned = 0;
+      for (int point = 0; point < 8; point++) begin
+        line_t     lines [4];
+        mc_command writes [4];
+        longint    target;
+        longint    edges [4];
+        bit        found;
+        hold_all(1'b0, 1'b1);
+        for (int k = 0; k < 4; k++) begin
+          lines[k] = random_line(k);
+          send_writeback(lines[k], random_data());
+        end
+        for (int k = 0; k < 4; k++)
+          wait_write_done(k, lines[k], writes[k]);
+        for (int k = 0; k < 4; k++)
+          send_read(lines[k], k + 4 * (point % 2));
+        wait_cycles(30);
+        target = port_edge_now() + 20 + point;
+        found = 0;
+        while (!found) begin
+          found = 1;
+          for (int k = 0; k < 4; k++) begin
+            edges[k] = mc_edge_for_arrival(k, target);
+            if (edges[k] < 0)
+              found = 0;
+          end
+          if (!found)
+            target++;
+        end
+        aligned++;
+        for (int k = 0; k < 4; k++)
+          writes[k].ready_ps = mc_edge_time(k, edges[k] - 1);
+        wait_quiet(800, $sformatf("R2 point %0d", point));
+      end
+      hold_all(1'b0, 1'b0);
+      bench_note($sformatf("R2: %0d points with all four acknowledges predicted at one clk_port edge", aligned));
+    end
+
+    // Two writebacks to one line, then a read; and a read between two writebacks
+    bench_note("two writebacks to one line");
+    for (int i = 0; i < 8; i++) begin
+      int        channel;
+      line_t     line;
+      mc_command first;
+      mc_command second;
+      channel = i % 4;
+      line = random_line(channel);
+      controllers[channel].hold_acks = 1;
+      send_writeback(line, random_data());
+      if (i >= 4)
+        send_read(line, i);
+      send_writeback(line, random_data());
+      send_read(line, (i + 1) % 8);
+      wait_cycles(40);
+      wait_write_done(channel, line, first);
+      first.ready_ps = now_ps() + 40 * MC_PERIOD_PS;
+      wait_cycles(10);
+      second = controllers[channel].find_ack(line, first);
+      if (second != null)
+        second.ready_ps = now_ps() + 5 * MC_PERIOD_PS;
+      controllers[channel].hold_acks = 0;
+      controllers[channel].release_acks(now_ps() + 60 * MC_PERIOD_PS);
+      wait_quiet(800, "two writebacks to one line");
+    end
+
+    // All 16 tracker entries in use, with reads parked on some of them
+    bench_note("all tracker entries in use");
+    begin
+      line_t lines [16];
+      int start_count;
+      hold_all(1'b0, 1'b1);
+      start_count = model.accepted_writebacks;
+      for (int i = 0; i < 16; i++) begin
+        lines[i] = random_line(i % 4);
+        send_writeback(lines[i], random_data());
+      end
+      while (model.accepted_writebacks < start_count + 16)
+        @(posedge clk_port);
+      for (int i = 0; i < 16; i += 2)
+        send_read(lines[i], i % 8);
+      for (int i = 0; i < 8; i++)
+        send_read(any_line(), i);
+      send_writeback(random_line(1), random_data());
+      wait_cycles(80);
+      if (model.accepted_writebacks != start_count + 16)
+        bench_fail("writeback accepted with all 16 tracker entries in use");
+      for (int k = 0; k < 4; k++) begin
+        controllers[k].hold_acks = 0;
+        foreach (controllers[k].ack_pool[i])
+          controllers[k].ack_pool[i].ready_ps = now_ps() + longint'($urandom_range(80, 1)) * MC_PERIOD_PS;
+      end
+      wait_quiet(2000, "full tracker");
+    end
+
+    // Random hazards on a few lines
+    bench_note("random hazards on hot lines");
+    make_hot_lines(8);
+    set_controllers(80, 80, 2, 30, 1, 40, 20);
+    cpl_ready_pct = 80;
+    mixed = '{read_weight: 70, atomic_weight: 10, cas_weight: 5, reserved_weight: 2, wb_pct: 25,
+              hot_pct: 85, queue_depth: 2, streams: 8};
+    wb_gap_pct = 20;
+    run_traffic(mixed, 2000);
+    wb_gap_pct = 0;
+    wait_quiet(6000, "random hazards");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: atomics
+
+  task automatic atomic_after_writeback(int opcode, bit [63:0] old_value, bit [63:0] operand,
+                                        bit [63:0] swap, int channel);
+    line_t      line;
+    line_data_t data;
+    int         word;
+    word = $urandom_range(7, 0);
+    line = random_line(channel);
+    data = random_data();
+    data[64*word +: 64] = old_value;
+    send_writeback(line, data);
+    send_request(opcode, line, word, $urandom_range(7, 0), operand, swap);
+  endtask
+
+  task automatic test_atomics();
+    bit [63:0] values [8];
+    traffic_t  mixed;
+    values = '{64'h0, 64'h1, 64'hffff_ffff_ffff_ffff, 64'h7fff_ffff_ffff_ffff,
+               64'h8000_0000_0000_0000, 64'h8000_0000_0000_0001, 64'h0000_0001_0000_0000,
+               64'h1234_5678_9abc_def0};
+    set_controllers(100, 100, 2, 10, 1, 6, 0);
+
+    // Every opcode with edge values, each right after a writeback that sets the old value
+    bench_note("opcodes with edge values");
+    for (int opcode = OP_ADD; opcode <= OP_CAS; opcode++)
+      for (int i = 0; i < 8; i++) begin
+        bit [63:0] old_value;
+        bit [63:0] operand;
+        old_value = values[i];
+        operand = values[(i * 3 + opcode) % 8];
+        if (opcode == OP_CAS && i % 2 == 0)
+          operand = old_value;
+        atomic_after_writeback(opcode, old_value, operand, values[(i + 5) % 8], i % 4);
+        if (i % 4 == 3)
+          wait_quiet(1500, "edge values");
+      end
+    wait_quiet(1500, "edge values");
+
+    // R6: atomic right after a writeback to its line, with the acknowledge held
+    bench_note("R6 atomic right after a writeback to its line");
+    for (int i = 0; i < 8; i++) begin
+      int         channel;
+      line_t      line;
+      line_data_t data;
+      mc_command  write;
+      longint     release_edge;
+      request_rec atomic;
+      request_rec other;
+      channel = i % 4;
+      line = random_line(channel);
+      data = random_data();
+      controllers[channel].hold_acks = 1;
+      send_writeback(line, data);
+      if (i % 2 == 0)
+        wait_cycles(1);
+      send_request(i % 3 == 0 ? OP_CAS : OP_ADD, line, i % 8, i % 8, data[64*(i % 8) +: 64], 64'h5);
+      send_read(any_line(), (i + 1) % 8);
+      wait_write_done(channel, line, write);
+      wait_cycles(40);
+      release_edge = port_edge_now();
+      write.ready_ps = now_ps();
+      controllers[channel].hold_acks = 0;
+      wait_quiet(800, "R6");
+      // The read behind the atomic may slip in before the stage holds, but not later
+      atomic = model.atomics_by_word[{line, 3'(i % 8)}][$];
+      other = last_request;
+      if (other.accept_edge > atomic.accept_edge + 3 && other.accept_edge < release_edge)
+        bench_fail($sformatf("request accepted at edge %0d while the atomic accepted at edge %0d waited for a writeback to its line",
+                             other.accept_edge, atomic.accept_edge));
+    end
+
+    // Several atomics to one word and to one line
+    bench_note("atomics to one word and one line");
+    for (int round = 0; round < 4; round++) begin
+      line_t     line;
+      bit [63:0] sum;
+      bit [63:0] start;
+      line = random_line(round);
+      start = model.current_line(line)[0 +: 64];
+      sum = 0;
+      for (int i = 0; i < 10; i++) begin
+        bit [63:0] operand;
+        operand = {$urandom, $urandom};
+        sum += operand;
+        send_request(OP_ADD, line, 0, i % 8, operand);
+        send_request(OP_XOR, line, 1 + i % 7, (i + 3) % 8, {$urandom, $urandom});
+        if (i % 3 == 0)
+          send_read(line, (i + 5) % 8);
+      end
+      wait_quiet(3000, "atomics to one word");
+      if (model.current_line(line)[0 +: 64] != start + sum)
+        bench_fail($sformatf("ten adds to line %h word 0 left %h, expected %h", line,
+                             model.current_line(line)[0 +: 64], start + sum));
+    end
+
+    // More than four atomics in flight on every channel, with compare-and-swap pairs
+    bench_note("atomic slots full on every channel");
+    set_controllers(100, 100, 10, 40, 4, 20, 0);
+    for (int i = 0; i < 48; i++) begin
+      line_t line;
+      line = random_line(i % 4);
+      if (i % 3 == 0)
+        send_request(OP_CAS, line, i % 8, i % 8, model.current_line(line)[64*(i % 8) +: 64], {$urandom, $urandom});
+      else
+        send_request(OP_ADD + i % 9, line, i % 8, i % 8, edge_operand());
+    end
+    wait_quiet(4000, "atomic slots");
+
+    // Random atomics, reads, writebacks and reserved opcodes on hot lines
+    bench_note("random atomics on hot lines");
+    make_hot_lines(6);
+    set_controllers(85, 85, 2, 30, 2, 30, 15);
+    cpl_ready_pct = 80;
+    mixed = '{read_weight: 30, atomic_weight: 40, cas_weight: 20, reserved_weight: 10, wb_pct: 8,
+              hot_pct: 90, queue_depth: 2, streams: 8};
+    run_traffic(mixed, 2000);
+    wait_quiet(6000, "random atomics");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: order
+
+  task automatic test_order();
+    traffic_t mixed;
+    set_controllers(100, 100, 2, 8, 2, 8, 0);
+
+    // R5: reversed returns within a stream
+    bench_note("R5 reversed returns within a stream");
+    for (int s = 0; s < 8; s++) begin
+      line_t     lines [2];
+      mc_command reads [2];
+      int        channels [2];
+      hold_all(1'b1, 1'b0);
+      channels[0] = s % 4;
+      channels[1] = (s % 2 == 0) ? s % 4 : (s + 1) % 4;
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = random_line(channels[i]);
+        send_read(lines[i], s);
+      end
+      for (int i = 0; i < 2; i++)
+        wait_read_command(channels[i], lines[i], reads[i]);
+      reads[1].ready_ps = now_ps() + 4 * MC_PERIOD_PS;
+      reads[0].ready_ps = now_ps() + longint'(10 + $urandom_range(30, 0)) * MC_PERIOD_PS;
+      hold_all(1'b0, 1'b0);
+      wait_quiet(600, "reversed returns");
+    end
+
+    // A line that completes while it is neither head nor next
+    bench_note("R5 line completing behind head and next");
+    for (int s = 0; s < 8; s++) begin
+      line_t     lines [4];
+      mc_command reads [4];
+      hold_all(1'b1, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = random_line((s + i) % 4);
+        send_read(lines[i], s);
+      end
+      for (int i = 0; i < 4; i++)
+        wait_read_command((s + i) % 4, lines[i], reads[i]);
+      for (int i = 0; i < 4; i++)
+        reads[i].ready_ps = now_ps() + longint'((3 - i) * (6 + s)) * MC_PERIOD_PS + 2 * MC_PERIOD_PS;
+      hold_all(1'b0, 1'b0);
+      wait_quiet(600, "completion behind head and next");
+    end
+
+    // R5: an append to a stream in the cycle its head leaves
+    bench_note("R5 append swept across the pop of the only tag of a stream");
+    for (int offset = -3; offset <= 8; offset++) begin
+      int        channel;
+      line_t     line;
+      mc_command read;
+      longint    start;
+      longint    arrival;
+      channel = (offset + 3) % 4;
+      line = random_line(channel);
+      hold_all(1'b1, 1'b0);
+      send_read(line, 3);
+      wait_read_command(channel, line, read);
+      hold_all(1'b0, 1'b0);
+      start = mc_edge_at(channel, now_ps()) + 20;
+      answer_at(channel, read, start);
+      arrival = top_arrival_edge(channel, mc_edge_time(channel, start + 4));
+      wait_until(port_edge_time(arrival + offset - 1) - port_period_ps / 3);
+      send_read(random_line((channel + offset + 4) % 4), 3);
+      wait_quiet(600, $sformatf("append at offset %0d", offset));
+      if (last_request.accept_edge != arrival + offset)
+        bench_note($sformatf("append offset %0d accepted at edge %0d, aimed at %0d", offset,
+                             last_request.accept_edge, arrival + offset));
+    end
+
+    // Ready flag of a stream's next tag: the next completes around the pop of the head
+    bench_note("R5 next tag completing around the pop of its head");
+    for (int offset = -4; offset <= 6; offset++) begin
+      line_t     lines [2];
+      mc_command reads [2];
+      int        channels [2];
+      longint    arrival;
+      longint    edge_head;
+      longint    edge_next;
+      channels[0] = (offset + 4) % 4;
+      channels[1] = (offset + 5) % 4;
+      hold_all(1'b1, 1'b0);
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = random_line(channels[i]);
+        send_read(lines[i], 6);
+      end
+      for (int i = 0; i < 2; i++)
+        wait_read_command(channels[i], lines[i], reads[i]);
+      hold_all(1'b0, 1'b0);
+      arrival = port_edge_now() + 40;
+      edge_head = -1;
+      while (edge_head < 0) begin
+        edge_head = mc_edge_for_arrival(channels[0], arrival);
+        edge_next = mc_edge_for_arrival(channels[1], arrival + 2 + offset);
+        if (edge_next < 0)
+          edge_head = -1;
+        if (edge_head < 0)
+          arrival++;
+      end
+      answer_at(channels[0], reads[0], edge_head - 4);
+      answer_at(channels[1], reads[1], edge_next - 4);
+      wait_quiet(600, $sformatf("next tag at offset %0d", offset));
+    end
+
+    // R3: a head read whose halves arrive in each of the four bank slot phases
+    bench_note("R3 head reads arriving in each slot phase");
+    begin
+      int seen [4][4][2];
+      int covered;
+      covered = 0;
+      foreach (seen[a, b, c])
+        seen[a][b][c] = 0;
+      for (int channel = 0; channel < 4; channel++)
+        for (int phase = 0; phase < 4; phase++) begin
+          line_t     lines [3];
+          mc_command reads [3];
+          longint    arrival;
+          hold_all(1'b1, 1'b0);
+          for (int i = 0; i < 3; i++) begin
+            lines[i] = random_line(channel);
+            send_read(lines[i], i);
+          end
+          for (int i = 0; i < 3; i++)
+            wait_read_command(channel, lines[i], reads[i]);
+          hold_all(1'b0, 1'b0);
+          arrival = port_edge_now() + 30;
+          arrival += (phase - arrival % 4 + 4) % 4;
+          for (int i = 0; i < 3; i++) begin
+            longint m;
+            m = mc_edge_for_arrival(channel, arrival);
+            while (m < 0) begin
+              arrival += 4;
+              m = mc_edge_for_arrival(channel, arrival);
+            end
+            answer_at(channel, reads[i], m - 4);
+            seen[channel][arrival % 4][reads[i].id[0]]++;
+            arrival += 24;
+          end
+          wait_quiet(600, "slot phase");
+        end
+      foreach (seen[a, b, c])
+        if (seen[a][b][c] > 0)
+          covered++;
+      bench_note($sformatf("R3: %0d of 32 combinations of channel, arrival edge modulo 4 and tag parity", covered));
+    end
+
+    // Random out-of-order traffic
+    bench_note("random out-of-order returns");
+    set_controllers(90, 90, 1, 60, 2, 20, 30);
+    cpl_ready_pct = 90;
+    mixed = '{read_weight: 85, atomic_weight: 8, cas_weight: 3, reserved_weight: 4, wb_pct: 5,
+              hot_pct: 20, queue_depth: 3, streams: 3};
+    make_hot_lines(16);
+    run_traffic(mixed, 2500);
+    wait_quiet(6000, "random order");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: backpressure
+
+  task automatic test_backpressure();
+    traffic_t mixed;
+    set_controllers(50, 50, 20, 120, 10, 80, 25);
+    cpl_ready_pct = 40;
+    host_rate_pct = 70;
+    wb_rate_pct = 60;
+    wb_gap_pct = 30;
+    make_hot_lines(32);
+    mixed = '{read_weight: 70, atomic_weight: 10, cas_weight: 5, reserved_weight: 5, wb_pct: 10,
+              hot_pct: 30, queue_depth: 4, streams: 8};
+    bench_note("random backpressure on every interface");
+    run_traffic(mixed, 3500);
+
+    bench_note("completions refused in long bursts");
+    host_rate_pct = 100;
+    wb_gap_pct = 0;
+    cpl_burst_on = 20;
+    cpl_burst_off = 150;
+    set_controllers(70, 70, 4, 40, 4, 30, 10);
+    run_traffic(mixed, 2000);
+    cpl_burst_on = 0;
+    cpl_ready_pct = 60;
+    wait_quiet(8000, "backpressure");
+    bench_note($sformatf("cycles with all 128 tags in use: %0d", cycles_all_tags));
+    if (cycles_all_tags == 0)
+      bench_fail("backpressure run never had all 128 internal tags in use");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: ring
+
+  task automatic test_ring();
+    traffic_t mixed;
+
+    bench_note("every register of every node");
+    for (int node = 0; node < 5; node++) begin
+      bit [7:0] value;
+      value = 8'($urandom_range(255, 1));
+      ring_send(1'b0, node, 8'h00, 8'h00);
+      ring_send(1'b0, node, 8'h01, 8'h00);
+      ring_send(1'b1, node, 8'h01, value);
+      ring_send(1'b0, node, 8'h01, 8'h5a);
+      ring_send(1'b0, node, 8'h02, 8'h00);
+      ring_send(1'b0, node, 8'h03, 8'h00);
+      ring_send(1'b0, node, 8'h04, 8'hff);
+      ring_send(1'b0, node, 8'hff, 8'h11);
+      ring_send(1'b1, node, 8'h40, 8'h77);
+      ring_send(1'b0, node, 8'h40, 8'h00);
+    end
+    ring_wait_idle();
+
+    bench_note("packets for nodes beyond the ring, and packets already done");
+    for (int hop = 5; hop < 8; hop++) begin
+      ring_send(1'b0, hop, 8'h00, 8'h33);
+      ring_send(1'b1, hop, 8'h01, 8'h44);
+    end
+    ring_send(1'b0, 0, 8'h00, 8'h12, 1'b1);
+    ring_send(1'b1, 2, 8'h01, 8'h99, 1'b1);
+    for (int node = 0; node < 5; node++)
+      ring_send(1'b0, node, 8'h01, 8'h00);
+    ring_wait_idle();
+
+    bench_note("counters after errors and atomics");
+    set_controllers(100, 100, 2, 20, 2, 10, 0);
+    for (int i = 0; i < 300; i++)
+      send_request(11 + i % 5, any_line(), i % 8, i % 8);
+    for (int i = 0; i < 40; i++)
+      send_request(OP_ADD + i % 10, random_line(i % 4), i % 8, i % 8, edge_operand(), edge_operand());
+    fork
+      begin
+        for (int i = 0; i < 20; i++) begin
+          ring_send(1'b0, i % 5, 8'h00, 8'h00);
+          ring_send(1'b0, i % 5, 8'h01, 8'h00);
+        end
+      end
+    join_none
+    wait_quiet(6000, "counter traffic");
+    ring_wait_idle();
+    ring_read_counters();
+    if (model.errors_taken != 300)
+      bench_fail($sformatf("bench counted %0d error completions, expected 300", model.errors_taken));
+
+    bench_note("ring traffic alongside mixed traffic");
+    make_hot_lines(16);
+    mixed = '{read_weight: 60, atomic_weight: 15, cas_weight: 5, reserved_weight: 10, wb_pct: 10,
+              hot_pct: 40, queue_depth: 2, streams: 8};
+    fork
+      run_traffic(mixed, 1500);
+      begin
+        for (int i = 0; i < 30; i++) begin
+          ring_send(1'b1, i % 5, 8'h01, 8'($urandom));
+          ring_send(1'b0, i % 5, 8'h01, 8'h00);
+          ring_send(1'b0, (i + 2) % 5, 8'h00, 8'h00);
+        end
+      end
+    join
+    wait_quiet(6000, "ring with traffic");
+    ring_wait_idle();
+    ring_read_counters();
+
+    // Ring reset in the middle of a packet, then an access in the first cycle after it
+    bench_note("ring reset in the middle of a packet");
+    ring_send(1'b1, 3, 8'h01, 8'hc3);
+    while (ring_next_byte != 1)
+      @(posedge clk_ring);
+    #(RING_PERIOD_PS / 3000.0);
+    fork
+      ring_reset(55.0);
+      run_traffic(mixed, 40);
+    join
+    ring_send(1'b0, 0, 8'h00, 8'h00);
+    repeat (20)
+      @(posedge clk_ring);
+    for (int node = 0; node < 5; node++) begin
+      ring_send(1'b0, node, 8'h00, 8'h00);
+      ring_send(1'b0, node, 8'h01, 8'h00);
+    end
+    ring_wait_idle();
+    wait_quiet(4000, "after ring reset");
+    ring_read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset_port
+
+  task automatic test_reset_port();
+    traffic_t mixed;
+    make_hot_lines(16);
+    mixed = '{read_weight: 70, atomic_weight: 12, cas_weight: 5, reserved_weight: 3, wb_pct: 12,
+              hot_pct: 40, queue_depth: 3, streams: 8};
+
+    // Port reset alone in mid-traffic; requests keep being offered through it
+    bench_note("port reset in mid-traffic");
+    set_controllers(90, 90, 4, 40, 4, 30, 10);
+    for (int i = 0; i < 3; i++) begin
+      fork
+        run_traffic(mixed, 600);
+        begin
+          wait_cycles(200 + 80 * i);
+          #(0.137 * (i + 1));
+          port_reset(12.0 + 5.0 * i);
+        end
+      join
+      wait_quiet(6000, "after port reset in traffic");
+    end
+
+    // Old read data returned for a new read after a port reset. With tags
+    // handed out lowest first the new read gets the old read's tag and id, and
+    // a different id is reported. The stale answer must never reach the host.
+    bench_note("stale read answered after a port reset, new read on the same channel and tag");
+    set_controllers(100, 100, 2, 6, 2, 6, 0);
+    for (int i = 0; i < 4; i++) begin
+      line_t     old_line;
+      line_t     new_line;
+      mc_command old_read;
+      mc_command new_read;
+      int        channel;
+      channel = i;
+      port_reset(15.0);
+      wait_cycles(20);
+      old_line = random_line(channel);
+      new_line = random_line(channel);
+      hold_all(1'b1, 1'b0);
+      send_read(old_line, 2);
+      wait_read_command(channel, old_line, old_read);
+      #(0.21);
+      port_reset(10.0 + i);
+      hold_all(1'b0, 1'b0);
+      send_read(new_line, 2);
+      wait_cycles(30);
+      if (controllers[channel].find_read(new_line) != null)
+        bench_fail("channel issued a new read start_count the read from start_count the port reset was answered");
+      if (i % 2 == 0)
+        old_read.ready_ps = now_ps();
+      else
+        old_read.ready_ps = now_ps() + 20 * MC_PERIOD_PS;
+      wait_read_command(channel, new_line, new_read);
+      if (new_read.id != old_read.id)
+        bench_note($sformatf("note: new read got id %h, old read had %h; lowest-free tag allocation not seen",
+                             new_read.id, old_read.id));
+      wait_quiet(800, "stale read after port reset");
+    end
+
+    // Port reset while a write burst is half sent: the controller must get all four beats
+    bench_note("port reset during a write burst");
+    for (int beats = 0; beats < 4; beats++) begin
+      int        channel;
+      line_t     line;
+      channel = (beats + 1) % 4;
+      line = random_line(channel);
+      controllers[channel].wdata_stall_after = beats;
+      send_writeback(line, random_data());
+      while (controllers[channel].write_wait.size() == 0 ||
+             controllers[channel].write_wait[0].beats != beats)
+        @(posedge clk_mc[channel]);
+      wait_cycles(3);
+      #(0.31);
+      fork
+        port_reset(10.0 + 2.0 * beats);
+        begin
+          #(4.0);
+          controllers[channel].wdata_stall_after = -1;
+        end
+      join
+      send_read(line, beats);
+      wait_quiet(800, "write burst across a port reset");
+    end
+
+    // Port reset with atomics in flight
+    bench_note("port reset with atomics in flight");
+    set_controllers(100, 100, 6, 20, 4, 20, 0);
+    for (int i = 0; i < 12; i++)
+      send_request(OP_ADD + i % 10, random_line(i % 4), i % 8, i % 8, edge_operand(), edge_operand());
+    wait_cycles(12);
+    #(0.43);
+    port_reset(10.0);
+    wait_quiet(1500, "atomics across a port reset");
+
+    // An access in the first cycle after the port reset ends
+    bench_note("access in the first cycle after a port reset");
+    for (int i = 0; i < 3; i++) begin
+      fork
+        port_reset(10.0 + 0.3 * i);
+        begin
+          #(9.0);
+          send_read(any_line(), 1);
+          send_writeback(any_line(), random_data());
+        end
+      join
+      wait_quiet(800, "first access after port reset");
+      if (last_request.accept_edge > port_rise_edge + 16)
+        bench_fail("first request after the port reset was taken more than 16 cycles after it ended");
+    end
+
+    bench_note("DROPPED counters");
+    ring_read_counters();
+    run_traffic(mixed, 500);
+    wait_quiet(6000, "end of port reset run");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset_channel
+
+  task automatic test_reset_channel();
+    traffic_t mixed;
+    make_hot_lines(16);
+    mixed = '{read_weight: 70, atomic_weight: 10, cas_weight: 5, reserved_weight: 5, wb_pct: 12,
+              hot_pct: 30, queue_depth: 3, streams: 8};
+    set_controllers(100, 100, 4, 30, 4, 30, 0);
+
+    // R8: each channel reset with all 128 tags in use, held reads standing in
+    // for long-latency reads in flight, and an access in the first cycle after
+    for (int channel = 0; channel < 4; channel++) begin
+      bench_note($sformatf("R8 channel %0d reset with all tags in use", channel));
+      hold_all(1'b1, 1'b0);
+      controllers[channel].hold_acks = 1;
+      for (int i = 0; i < 4; i++)
+        send_writeback(random_line(channel), random_data());
+      send_writeback(random_line((channel + 1) % 4), random_data());
+      for (int i = 0; i < 136; i++)
+        send_read(any_line(), i % 8);
+      wait_outstanding(128, 1500, "filling every tag");
+      wait_cycles(20);
+      #(0.27 + 0.11 * channel);
+      fork
+        channel_reset(channel, 20.0);
+        begin
+          #(19.9);
+          send_read(random_line(channel), 7);
+        end
+      join
+      for (int k = 0; k < 4; k++)
+        controllers[k].hold_reads = 0;
+      release_all(now_ps() + 200 * MC_PERIOD_PS);
+      wait_quiet(6000, "channel reset with every tag in use");
+      ring_read_counters();
+    end
+
+    // Ready flag of a stream's next tag, channel-reset variant: head on
+    // channel 1, next on channel 0, and channel 0 reset under them
+    bench_note("head on channel 1, next on channel 0, channel 0 reset");
+    for (int offset = 0; offset < 6; offset++) begin
+      line_t     head_line;
+      mc_command head_read;
+      head_line = random_line(1);
+      hold_all(1'b1, 1'b0);
+      send_read(head_line, 5);
+      send_read(random_line(0), 5);
+      send_read(random_line(2), 5);
+      wait_read_command(1, head_line, head_read);
+      wait_cycles(10);
+      fork
+        channel_reset(0, 10.0 + offset);
+        begin
+          #(2.0 * offset);
+          head_read.ready_ps = now_ps();
+        end
+      join
+      release_all(now_ps());
+      wait_quiet(1000, "next tag errored by a channel reset");
+    end
+
+    // Late controller returns after a channel reset: the reset swept across
+    // a read's return crossing, then new reads that reuse the failed tags
+    bench_note("channel reset swept across a return crossing");
+    for (int step = 0; step < 14; step++) begin
+      int        channel;
+      line_t     line;
+      mc_command read;
+      longint    start;
+      channel = step % 4;
+      line = random_line(channel);
+      hold_all(1'b1, 1'b0);
+      send_read(line, 4);
+      wait_read_command(channel, line, read);
+      hold_all(1'b0, 1'b0);
+      start = mc_edge_at(channel, now_ps()) + 6;
+      answer_at(channel, read, start);
+      wait_until(mc_edge_time(channel, start) + longint'(step) * 700 + 211);
+      fork
+        channel_reset(channel, 10.0);
+        begin
+          #(10.5);
+          for (int i = 0; i < 6; i++)
+            send_read(random_line(channel), i);
+        end
+      join
+      wait_quiet(1000, "late returns after a channel reset");
+    end
+
+    // Each channel reset alone in mid-traffic
+    bench_note("channel resets in mid-traffic");
+    set_controllers(85, 85, 4, 60, 4, 40, 15);
+    cpl_ready_pct = 80;
+    for (int channel = 0; channel < 4; channel++) begin
+      fork
+        run_traffic(mixed, 500);
+        begin
+          wait_cycles(250);
+          #(0.19 * (channel + 1));
+          channel_reset(channel, 14.0 + channel);
+        end
+      join
+      wait_quiet(6000, "after channel reset in traffic");
+    end
+    ring_read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: reset_min
+
+  task automatic recovery_check(int channel, string what);
+    line_t line;
+    line = random_line(channel);
+    send_writeback(line, random_data());
+    send_read(line, 0);
+    send_request(OP_ADD, line, 2, 1, 64'h3);
+    send_read(random_line((channel + 1) % 4), 2);
+    wait_quiet(1500, what);
+  endtask
+
+  task automatic minimum_reset(int kind, int channel);
+    case (kind)
+      0: port_reset(10.0);
+      1: channel_reset(channel, 10.0);
+      default: all_resets(10.0, 10.0, 40.0);
+    endcase
+  endtask
+
+  task automatic test_reset_min();
+    set_controllers(100, 100, 2, 4, 2, 4, 0);
+
+    bench_note("each reset alone and all together at their minimum lengths");
+    port_reset(10.0);
+    recovery_check(0, "after minimum port reset");
+    for (int k = 0; k < 4; k++) begin
+      channel_reset(k, 10.0);
+      recovery_check(k, "after minimum channel reset");
+    end
+    ring_reset(40.0);
+    repeat (20)
+      @(posedge clk_ring);
+    for (int node = 0; node < 5; node++)
+      ring_send(1'b0, node, 8'h01, 8'h00);
+    ring_wait_idle();
+    all_resets(10.0, 10.0, 40.0);
+    recovery_check(2, "after all resets together");
+
+    // Reset asserted in each cycle of a command crossing into a channel
+    bench_note("minimum resets swept across a command crossing");
+    for (int step = 0; step < 18; step++) begin
+      int     channel;
+      longint accepted;
+      channel = step % 4;
+      send_read(random_line(channel), 3);
+      send_writeback(random_line(channel), random_data());
+      while (host_queue.size() > 0)
+        @(posedge clk_port);
+      accepted = now_ps();
+      wait_until(accepted + longint'(step) * 640 + 173);
+      minimum_reset(step % 3, channel);
+      recovery_check(channel, $sformatf("command crossing step %0d", step));
+    end
+
+    // Reset asserted in each cycle of a return crossing out of a channel
+    bench_note("minimum resets swept across a return crossing");
+    for (int step = 0; step < 18; step++) begin
+      int        channel;
+      line_t     line;
+      mc_command read;
+      longint    start;
+      channel = (step + 1) % 4;
+      line = random_line(channel);
+      hold_all(1'b1, 1'b0);
+      send_read(line, 5);
+      wait_read_command(channel, line, read);
+      hold_all(1'b0, 1'b0);
+      start = mc_edge_at(channel, now_ps()) + 4;
+      answer_at(channel, read, start);
+      wait_until(mc_edge_time(channel, start) + longint'(step) * 610 + 97);
+      minimum_reset((step + 1) % 3, channel);
+      recovery_check(channel, $sformatf("return crossing step %0d", step));
+    end
+
+    // Acknowledge crossing
+    bench_note("minimum resets swept across an acknowledge crossing");
+    for (int step = 0; step < 9; step++) begin
+      int        channel;
+      line_t     line;
+      mc_command write;
+      channel = (step + 2) % 4;
+      line = random_line(channel);
+      controllers[channel].hold_acks = 1;
+      send_writeback(line, random_data());
+      wait_write_done(channel, line, write);
+      controllers[channel].hold_acks = 0;
+      write.ready_ps = mc_edge_time(channel, mc_edge_at(channel, now_ps()) + 4);
+      wait_until(write.ready_ps + longint'(step) * 830 + 59);
+      minimum_reset(step % 3, channel);
+      recovery_check(channel, $sformatf("acknowledge crossing step %0d", step));
+    end
+    ring_read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: parity
+
+  task automatic test_parity();
+    int mismatched;
+    mismatched = 0;
+
+    // Return buffer overflow with same-parity tags. Tags are assumed to be
+    // handed out lowest first after a reset, so the odd-numbered requests of
+    // the fill hold the odd tags on stream 7 and every later read gets an even
+    // tag, whose halves land in banks 0 and 1. A broken assumption is reported
+    // and the case runs with the tags it got.
+    bench_note("return buffers: even tags at full rate, completions released in bursts");
+    set_controllers(100, 100, 1, 2, 1, 4, 0);
+    hold_all(1'b1, 1'b0);
+    port_reset(10.0);
+    wait_cycles(20);
+    for (int i = 0; i < 128; i++)
+      send_read(any_line(), (i % 2 == 1) ? 7 : (i / 2) % 7);
+    wait_outstanding(128, 1500, "parity fill");
+    wait_cycles(40);
+    for (int s = 0; s < 8; s++)
+      foreach (model.streams[s][i]) begin
+        request_rec r;
+        r = model.streams[s][i];
+        if (r.itag < 0 || (r.itag % 2 == 1) != (s == 7))
+          mismatched++;
+      end
+    if (mismatched > 0)
+      bench_note($sformatf("note: %0d requests did not get the tag parity that lowest-first allocation gives; the case runs with the tags it got",
+                           mismatched));
+    for (int k = 0; k < 4; k++) begin
+      controllers[k].hold_reads = 0;
+      controllers[k].hold_odd_tags = 1;
+      foreach (controllers[k].read_pool[i])
+        if (!controllers[k].read_pool[i].id[0])
+          controllers[k].read_pool[i].ready_ps = now_ps();
+    end
+    cpl_burst_on = 24;
+    cpl_burst_off = 70;
+    repeat (2600) begin
+      @(posedge clk_port);
+      while (host_queue.size() < 4)
+        send_read(any_line(), $urandom_range(6, 0));
+    end
+    cpl_burst_on = 0;
+    cpl_ready_pct = 100;
+    release_all(now_ps());
+    wait_quiet(6000, "parity run");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  task automatic start_bench();
+    real period_ns;
+    period_ns = 0.941;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      port_period_ps = longint'(period_ns * 1000.0);
+    void'($urandom(seed));
+    model = new;
+    for (int k = 0; k < 4; k++)
+      controllers[k] = new(k, model);
+    bench_note($sformatf("test %s, seed %0d, clk_port period %0d ps", test_name, seed, port_period_ps));
+    fork
+      run_port_clock();
+      run_mc_clock(0);
+      run_mc_clock(1);
+      run_mc_clock(2);
+      run_mc_clock(3);
+      run_ring_clock();
+    join_none
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        dump_state();
+        bench_fail($sformatf("watchdog: run %s did not finish in %0d ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    // Hold every reset past its minimum with the clocks running, then release
+    // them apart so that the monitors start from a known state.
+    port_reset_low = 1'b1;
+    port_fall_edge = -1;
+    ring_reset_low = 1'b1;
+    ring_fall_edge = -1;
+    #(30.0);
+    rst_mc_n = 4'hf;
+    #(5.0);
+    rst_port_n = 1'b1;
+    port_reset_low = 1'b0;
+    port_effect_done = 1'b1;
+    port_rise_edge = port_edge_now() + 1;
+    #(40.0);
+    rst_ring_n = 1'b1;
+    ring_reset_low = 1'b0;
+    ring_rise_edge = ring_edge_at(now_ps()) + 1;
+    @(posedge clk_ring);
+    @(posedge clk_port);
+    bench_live = 1'b1;
+    repeat (20)
+      @(posedge clk_ring);
+  endtask
+
+  initial begin
+    start_bench();
+    case (test_name)
+      "workload":      test_workload();
+      "hazards":       test_hazards();
+      "atomics":       test_atomics();
+      "order":         test_order();
+      "backpressure":  test_backpressure();
+      "ring":          test_ring();
+      "reset_port":    test_reset_port();
+      "reset_channel": test_reset_channel();
+      "reset_min":     test_reset_min();
+      "parity":        test_parity();
+      default:         bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    if (!bench_failed) begin
+      bench_note($sformatf("run %s finished", test_name));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
