@@ -178,11 +178,16 @@ must be the next request transfer after the first and must carry the same tag,
 stream and address; the block takes the address, tag and stream of the
 second. The first transfer of a pair takes no internal tag.
 
-A request is accepted when it transfers. ``host_req_ready`` is low while the
-port reset is in effect, while all 128 internal tags are in use, and while the
-request stage is held (an atomic waiting for a writeback to its line, see
-"Ordering"). ``host_req_ready`` does not depend on the other request inputs in
-the same cycle.
+A request is accepted when it transfers. Two input registers take
+transfers that cannot move on at once, so ``host_req_ready`` comes from a
+register and does not depend on the other request inputs in the same cycle.
+It is low while the port reset is in effect and while both input registers
+are full. They fill when all 128 internal tags are in use, so
+``host_req_ready`` falls at most two transfers after the last free tag is
+taken. They also fill while the request stage is held (an atomic waiting for
+a writeback to its line, see "Ordering"); up to four requests accepted after
+the held atomic then wait inside the block. A request waiting for a tag keeps
+its place in its stream's order.
 
 Host completions
 ----------------
