@@ -1,0 +1,197 @@
+# Layout flow
+
+LAYOUT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_ROOT := $(abspath $(LAYOUT_FLOW_DIR)/..)
+include $(LAYOUT_ROOT)/tools/layout.mk
+export LAYOUT_FLOW_DIR
+
+# Inputs
+LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/layout
+CHANNEL_NETLIST ?= $(LAYOUT_ROOT)/build/synth/rob_channel/synth.v
+CHANNEL_SDC ?= $(LAYOUT_ROOT)/constraints/rob_channel.sdc
+TOP_NETLIST ?= $(LAYOUT_ROOT)/build/synth/rob_top/synth.v
+TOP_SDC ?= $(LAYOUT_ROOT)/constraints/rob_top.sdc
+LAYOUT_CORES ?= 4
+
+# Per-level folders
+CHANNEL_WORK := $(LAYOUT_BUILD)/rob_channel
+CHANNEL_RESULTS := $(CHANNEL_WORK)/results/asap7/rob_channel/base
+CHANNEL_LEF := $(CHANNEL_WORK)/rob_channel.lef
+CHANNEL_LIB ?= $(CHANNEL_WORK)/rob_channel_slow.lib
+TOP_WORK := $(LAYOUT_BUILD)/rob_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rob_top/base
+
+# Flow call
+# The platform overwrites DONT_USE_CELLS, so it is given on the command
+# line. DFFHQx4 has no scan twin and must never come back through repair.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(LAYOUT_BUILD)/$(1) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(LAYOUT_CORES) \
+	SKIP_REPORT_METRICS=1 \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_LIB=$(CHANNEL_LIB) \
+	-o $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	-o $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+
+# Netlist and constraints
+# Copy only on a change of content, and drop the loaded database then,
+# since the flow is told never to look behind these two files.
+define layout_inputs
+$(2)/1_2_yosys.v: $(3)
+	@mkdir -p $(2)
+	@cmp -s $(3) $$@ || { cp $(3) $$@ && rm -f $(2)/1_synth.odb && echo "layout: new netlist for $(1)"; }
+
+$(2)/1_2_yosys.sdc: $(4)
+	@mkdir -p $(2)
+	@cmp -s $(4) $$@ || { cp $(4) $$@ && rm -f $(2)/1_synth.odb && echo "layout: new constraints for $(1)"; }
+endef
+$(eval $(call layout_inputs,rob_channel,$(CHANNEL_RESULTS),$(CHANNEL_NETLIST),$(CHANNEL_SDC)))
+$(eval $(call layout_inputs,rob_top,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC)))
+
+# Settings
+# The flow tracks only its own stage files, so a changed setting or hook
+# removes the first stage that reads it, and the stages after it follow.
+define layout_settings
+$(2)/.$(3).settings: $(4)
+	@mkdir -p $(2)
+	@rm -f $(2)/$(3).odb
+	@touch $$@
+	@echo "layout: $(1) restarts at $(3)"
+endef
+CHANNEL_SETTINGS := $(CHANNEL_RESULTS)/.2_1_floorplan.settings $(CHANNEL_RESULTS)/.2_4_floorplan_pdn.settings
+$(eval $(call layout_settings,rob_channel,$(CHANNEL_RESULTS),2_1_floorplan,\
+  $(addprefix $(LAYOUT_FLOW_DIR)/,rob_channel/config.mk rob_channel/floorplan.tcl rob_channel/pins.tcl pin_edges.tcl scan_swap.tcl)))
+$(eval $(call layout_settings,rob_channel,$(CHANNEL_RESULTS),2_4_floorplan_pdn,$(LAYOUT_FLOW_DIR)/rob_channel/pdn.tcl))
+TOP_SETTINGS := $(TOP_RESULTS)/.2_1_floorplan.settings $(TOP_RESULTS)/.2_2_floorplan_macro.settings \
+  $(TOP_RESULTS)/.2_4_floorplan_pdn.settings
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_1_floorplan,\
+  $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/config.mk scan_swap.tcl)))
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_2_floorplan_macro,\
+  $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/macros.tcl rob_top/pins.tcl pin_edges.tcl) $(CHANNEL_LEF)))
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_4_floorplan_pdn,$(LAYOUT_FLOW_DIR)/rob_top/pdn.tcl))
+
+# Views for the checks and pictures
+LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHANNEL_LEFS := $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LEFS := $(CHANNEL_LEFS) $(LAYOUT_LEF_DIR)/fakeram7_64x256.lef $(LAYOUT_LEF_DIR)/fakeregfile_128x64.lef $(CHANNEL_LEF)
+LAYOUT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHANNEL_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(LAYOUT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+TOP_LIBS := $(CHANNEL_LIBS) $(LAYOUT_LIB_DIR)/fakeram7_64x256.lib $(LAYOUT_LIB_DIR)/fakeregfile_128x64.lib $(CHANNEL_LIB)
+CHANNEL_CHECK_DEF ?= $(CHANNEL_RESULTS)/3_5_place_dp.def
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_5_place_dp.def
+
+# Stage views
+# Each stage's database is also written as DEF, which the picture and
+# check scripts read.
+LAYOUT_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+LAYOUT_PLACE_STAGES := 3_3_place_gp 3_4_place_resized 3_5_place_dp
+$(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl
+
+.PHONY: layout-channel-floorplan layout-channel-abstract layout-channel-view layout-channel-gpl layout-channel-place
+.PHONY: layout-channel-report layout-channel-check layout-channel-design-check
+.PHONY: layout-top-floorplan layout-top-gpl layout-top-place layout-top-report layout-top-check
+.PHONY: layout-top-design-check layout-pictures layout-ci
+
+# Channel partition
+layout-channel-floorplan: $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_2_yosys.sdc $(CHANNEL_SETTINGS)
+	$(call layout_flow,rob_channel) floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_STAGES:%=$(CHANNEL_RESULTS)/%.def)
+
+layout-channel-abstract: layout-channel-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_LEF)
+
+$(CHANNEL_LEF): $(CHANNEL_RESULTS)/2_floorplan.odb
+	LAYOUT_DB=$< LAYOUT_LEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/abstract.tcl
+
+# Slow-corner timing view from the placed partition, for the top until the
+# routed views exist. The constraints are read without port drivers, which
+# the view would otherwise count into every arc.
+layout-channel-view: layout-channel-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_LIB)
+
+$(CHANNEL_LIB): $(CHANNEL_RESULTS)/3_5_place_dp.odb
+	SDC_MODE=func SDC_NO_DRIVERS=1 LAYOUT_DB=$< LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
+	  LAYOUT_VIEW=$@ LAYOUT_VIEW_NAME=rob_channel_slow $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/timing_view.tcl
+
+layout-channel-gpl: layout-channel-floorplan
+	$(call layout_flow,rob_channel) $(CHANNEL_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_RESULTS)/3_3_place_gp.def
+
+layout-channel-place: layout-channel-gpl
+	$(call layout_flow,rob_channel) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_PLACE_STAGES:%=$(CHANNEL_RESULTS)/%.def)
+
+# Top level
+layout-top-floorplan: layout-channel-abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SETTINGS)
+	$(call layout_flow,rob_top) floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_STAGES:%=$(TOP_RESULTS)/%.def)
+
+layout-top-gpl: layout-channel-view layout-top-floorplan
+	$(call layout_flow,rob_top) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/3_3_place_gp.def
+
+layout-top-place: layout-top-gpl
+	$(call layout_flow,rob_top) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_PLACE_STAGES:%=$(TOP_RESULTS)/%.def)
+
+# Floorplan and scan checks
+layout-channel-check:
+	LAYOUT_LEVEL=rob_channel LAYOUT_DEF=$(CHANNEL_CHECK_DEF) LAYOUT_LEFS="$(CHANNEL_LEFS)" \
+	  LAYOUT_CONFIG=$(LAYOUT_FLOW_DIR)/rob_channel/config.mk \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_floorplan.tcl
+
+layout-top-check:
+	LAYOUT_LEVEL=rob_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEFS="$(TOP_LEFS)" \
+	  LAYOUT_CONFIG=$(LAYOUT_FLOW_DIR)/rob_top/config.mk \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_floorplan.tcl
+
+# Constraint, endpoint, macro and supply checks, in both modes
+CHANNEL_CHECK_DB ?= $(CHANNEL_RESULTS)/3_3_place_gp.odb
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+layout-channel-design-check:
+	for mode in func shift; do \
+	  SDC_MODE=$$mode LAYOUT_DB=$(CHANNEL_CHECK_DB) LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
+	    $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_design.tcl || exit 1; \
+	done
+
+layout-top-design-check:
+	for mode in func shift; do \
+	  SDC_MODE=$$mode LAYOUT_DB=$(TOP_CHECK_DB) LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS="$(TOP_LIBS)" \
+	    $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_design.tcl || exit 1; \
+	done
+
+# Placement reports
+layout-channel-report:
+	mkdir -p $(CHANNEL_WORK)/reports
+	SDC_MODE=func LAYOUT_DB=$(CHANNEL_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/report_placement.tcl > $(CHANNEL_WORK)/reports/placement.rpt
+	sed -n '/^== Area/,/^== Worst/p' $(CHANNEL_WORK)/reports/placement.rpt
+
+layout-top-report:
+	mkdir -p $(TOP_WORK)/reports
+	SDC_MODE=func LAYOUT_DB=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS="$(TOP_LIBS)" \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/report_placement.tcl > $(TOP_WORK)/reports/placement.rpt
+	sed -n '/^== Area/,/^== Worst/p' $(TOP_WORK)/reports/placement.rpt
+
+# Pictures of the placed levels
+# The layout tool draws none, so OpenROAD renders the DEF without a window.
+LAYOUT_PICTURES := $(LAYOUT_BUILD)/pictures
+layout-pictures:
+	mkdir -p $(LAYOUT_PICTURES)
+	LAYOUT_DEF=$(CHANNEL_RESULTS)/3_5_place_dp.def LAYOUT_LEFS="$(CHANNEL_LEFS)" LAYOUT_WIDTH=700 \
+	  LAYOUT_PNG=$(LAYOUT_PICTURES)/rob_channel_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(LAYOUT_FLOW_DIR)/picture.tcl
+	LAYOUT_DEF=$(TOP_RESULTS)/3_5_place_dp.def LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_WIDTH=1600 \
+	  LAYOUT_PNG=$(LAYOUT_PICTURES)/rob_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(LAYOUT_FLOW_DIR)/picture.tcl
+
+# Continuous integration
+# CI takes the partition through global placement and runs its checks.
+layout-ci: layout-channel-gpl
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-channel-design-check
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-channel-check CHANNEL_CHECK_DEF=$(CHANNEL_RESULTS)/3_3_place_gp.def

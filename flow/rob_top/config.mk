@@ -1,0 +1,44 @@
+# Top level settings
+
+export DESIGN_NAME = rob_top
+export DESIGN_NICKNAME = rob_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Macros
+# The partition's timing view joins once the partition is placed.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(CHANNEL_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(wildcard $(CHANNEL_LIB))
+
+# Floorplan
+# The core reaches the bottom edge, where the partitions abut the die, and
+# leaves only 0.864 um at the sides, since four partitions and their gaps
+# take 318 of the 322 um. The upper margin of 2.16 um is a whole number of
+# rows and of M4 and M5 pitches, so macros on a 2.16 um grid keep their
+# pins on tracks.
+export DIE_AREA = 0 0 322 200
+export CORE_AREA = 0.864 0 321.136 197.84
+export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
+
+# Macros, keep-out and pins
+export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW_DIR)/rob_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_FLOW_DIR)/rob_top/pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid
+export PDN_TCL = $(LAYOUT_FLOW_DIR)/rob_top/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
