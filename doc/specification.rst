@@ -437,8 +437,10 @@ stage.
 Physical plan
 -------------
 
-The die is about 322 x 200 um. The four partitions abut the bottom edge in
-channel order, each about 69 x 97 um, 12 um apart, with ``mc_*`` pins on
+The die is 338 x 200 um, set from the first synthesis. The four partitions
+abut the bottom edge in channel order, each 74.6 x 103.9 um (58%
+utilization at ``CROSSING_DEPTH`` 10, 1.4 times as tall as wide), 12 um
+apart, with ``mc_*`` pins on
 their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
 their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
 Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the

@@ -16,13 +16,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(wildcard $(CHANNEL_LIB))
 
 # Floorplan
-# The core reaches the bottom edge, where the partitions abut the die, and
-# leaves only 0.864 um at the sides, since four partitions and their gaps
-# take 318 of the 322 um. The upper margin of 2.16 um is a whole number of
-# rows and of M4 and M5 pitches, so macros on a 2.16 um grid keep their
-# pins on tracks.
-export DIE_AREA = 0 0 322 200
-export CORE_AREA = 0.864 0 321.136 197.84
+# The die is 338 um wide because four partitions at crossing depth 10
+# (74.6 um each at 58% utilization) and three 12 um gaps take 334 um. The
+# core reaches the bottom edge, where the partitions abut the die. The upper
+# margin of 2.16 um is a whole number of rows and of M4 and M5 pitches, so
+# macros on a 2.16 um grid keep their pins on tracks.
+export DIE_AREA = 0 0 338 200
+export CORE_AREA = 0.864 0 337.136 197.84
 export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
 
 # Macros, keep-out and pins
