@@ -4,6 +4,8 @@ module rob_atomic_unit (
   input  logic              clk,
   input  logic              reset,
   input  logic              discard,
+  input  logic              port_reset,
+  input  logic              checks,
 
   // Slot allocation
   input  logic              allocate,
@@ -28,9 +30,11 @@ module rob_atomic_unit (
   input  logic              beat_valid,
   input  logic [1:0]        beat_slot,
   input  logic [1:0]        beat_index,
+  input  logic              beat_last,
   input  logic [127:0]      beat_data,
   input  logic              ack_valid,
   input  logic [1:0]        ack_slot,
+  output logic              ack_dropped,
 
   // Old value
   output logic              return_valid,
@@ -58,6 +62,7 @@ module rob_atomic_unit (
   logic [3:0][127:0] slot_operand;
   logic [3:0][63:0]  slot_old;
   logic [3:0]        slot_acked;
+  logic [3:0]        write_before_reset;
   logic [3:0]        return_pending;
 
   logic              capture;
@@ -125,40 +130,57 @@ module rob_atomic_unit (
     logic allocate_here;
     logic capture_here;
     logic result_here;
+    logic answer_here;
+    logic word_in_last_beat;
+    logic write_ready;
 
     assign allocate_here = allocate && (allocate_slot == 2'(s));
     assign capture_here  = capture && (beat_slot == 2'(s));
     assign result_here   = alu_valid && (alu_slot == 2'(s));
+    assign answer_here   = beat_valid && beat_last && (beat_slot == 2'(s));
+
+    // Request the write after the read's last beat
+    // A word found in an earlier beat waits for the last one, because the
+    // write may only follow a read that has been answered in full.
+    assign word_in_last_beat = (slot_word[s][2:1] == 2'd3);
+    assign write_ready       = word_in_last_beat ? result_here : answer_here;
 
     // Track the slot state
     always_ff @(posedge clk) begin
       if (reset) begin
-        slot_busy[s]         <= 1'b0;
-        slot_write_issued[s] <= 1'b0;
-        slot_acked[s]        <= 1'b0;
-        write_request[s]     <= 1'b0;
-        return_pending[s]    <= 1'b0;
+        slot_busy[s]          <= 1'b0;
+        slot_write_issued[s]  <= 1'b0;
+        slot_acked[s]         <= 1'b0;
+        write_before_reset[s] <= 1'b0;
+        write_request[s]      <= 1'b0;
+        return_pending[s]     <= 1'b0;
       end else if (allocate_here) begin
-        assert (!slot_busy[s]);
-        slot_busy[s]         <= 1'b1;
-        slot_write_issued[s] <= 1'b0;
-        slot_acked[s]        <= 1'b0;
-        write_request[s]     <= 1'b0;
-        return_pending[s]    <= 1'b0;
+        assert (!checks || !slot_busy[s]);
+        slot_busy[s]          <= 1'b1;
+        slot_write_issued[s]  <= 1'b0;
+        slot_acked[s]         <= 1'b0;
+        write_before_reset[s] <= 1'b0;
+        write_request[s]      <= 1'b0;
+        return_pending[s]     <= 1'b0;
       end else begin
         if (result_here) begin
-          write_request[s]  <= 1'b1;
           return_pending[s] <= !discard;
         end else if (discard || (return_taken && return_slot == 2'(s))) begin
           return_pending[s] <= 1'b0;
         end
+        if (write_ready) begin
+          write_request[s] <= 1'b1;
+        end
         if (write_issue && write_issue_slot == 2'(s)) begin
-          assert (write_request[s]);
+          assert (!checks || write_request[s]);
           write_request[s]     <= 1'b0;
           slot_write_issued[s] <= 1'b1;
         end
+        if (port_reset && slot_write_issued[s] && !slot_acked[s]) begin
+          write_before_reset[s] <= 1'b1;
+        end
         if (ack_valid && ack_slot == 2'(s)) begin
-          assert (slot_write_issued[s]);
+          assert (!checks || slot_write_issued[s]);
           slot_acked[s] <= 1'b1;
         end
         if (slot_acked[s] && !return_pending[s]) begin
@@ -193,6 +215,9 @@ module rob_atomic_unit (
       end
     end
   end
+
+  // Acknowledges of writes issued before a port reset count as discarded
+  assign ack_dropped = ack_valid && write_before_reset[ack_slot];
 
   // Offer one old value at a time
   always_comb begin

@@ -9,6 +9,7 @@ module rob_cdc_fifo #(
   // Write side
   input  logic             write_clk,
   input  logic             write_reset,
+  input  logic             write_checks,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             freed,
@@ -16,6 +17,7 @@ module rob_cdc_fifo #(
   // Read side
   input  logic             read_clk,
   input  logic             read_reset,
+  input  logic             read_checks,
   input  logic             pop,
   output logic             empty,
   output logic [WIDTH-1:0] pop_data
@@ -95,7 +97,7 @@ module rob_cdc_fifo #(
       write_code     <= encode('0);
       write_select   <= DEPTH'(1);
     end else if (push) begin
-      assert (!full);
+      assert (!write_checks || !full);
       write_position <= advance(write_position);
       write_code     <= encode(advance(write_position));
       write_select   <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -154,7 +156,7 @@ module rob_cdc_fifo #(
       read_code     <= encode('0);
       read_select   <= DEPTH'(1);
     end else if (pop) begin
-      assert (!empty);
+      assert (!read_checks || !empty);
       read_position <= advance(read_position);
       read_code     <= encode(advance(read_position));
       read_select   <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};

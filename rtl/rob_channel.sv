@@ -78,6 +78,10 @@ module rob_channel #(
   logic port_reset_mc;
   logic mc_fifo_reset;
   logic ring_reset;
+  logic port_checks_armed;
+  logic port_checks;
+  logic mc_checks_armed;
+  logic mc_checks;
 
   logic                    command_push;
   logic [CommandWidth-1:0] command_push_data;
@@ -121,9 +125,11 @@ module rob_channel #(
   logic              atomic_beat_valid;
   logic [1:0]        atomic_beat_slot;
   logic [1:0]        atomic_beat_index;
+  logic              atomic_beat_last;
   logic [127:0]      atomic_beat_data;
   logic              atomic_ack_valid;
   logic [1:0]        atomic_ack_slot;
+  logic              atomic_ack_dropped;
   logic              atomic_return_valid;
   logic [6:0]        atomic_return_tag;
   logic [63:0]       atomic_return_old;
@@ -196,12 +202,28 @@ module rob_channel #(
   assign port_half_reset = port_reset_port || channel_reset_port;
   assign mc_fifo_reset   = channel_reset_mc || port_reset_mc;
 
+  // Assertion enables
+  // Each domain's checks wait for its reset to be seen after its pins were
+  // low, because every register, these too, may start at any value. Only
+  // assertions read these, so synthesis keeps none of them.
+  always_ff @(posedge port_clock) begin
+    port_checks_armed <= rst_port_n && rst_mc_n && (port_checks_armed || port_half_reset);
+  end
+
+  always_ff @(posedge mc_clock) begin
+    mc_checks_armed <= rst_mc_n && (mc_checks_armed || channel_reset_mc);
+  end
+
+  assign port_checks = port_checks_armed && rst_port_n && rst_mc_n;
+  assign mc_checks   = mc_checks_armed && rst_mc_n;
+
   // Top-facing half
   rob_channel_ingress #(
     .CROSSING_DEPTH (CROSSING_DEPTH)
   ) u_ingress (
     .clk              (port_clock),
     .reset            (port_half_reset),
+    .checks           (port_checks),
     .top_cmd_valid    (top_cmd_valid),
     .top_cmd_kind     (top_cmd_kind),
     .top_cmd_line     (top_cmd_line),
@@ -240,34 +262,38 @@ module rob_channel #(
     .WIDTH (CommandWidth),
     .DEPTH (CROSSING_DEPTH)
   ) u_command_fifo (
-    .test_enable (scan_enable),
-    .write_clk   (port_clock),
-    .write_reset (port_half_reset),
-    .push        (command_push),
-    .push_data   (command_push_data),
-    .freed       (command_freed),
-    .read_clk    (mc_clock),
-    .read_reset  (mc_fifo_reset),
-    .pop         (command_pop),
-    .empty       (command_empty),
-    .pop_data    (command_data)
+    .test_enable  (scan_enable),
+    .write_clk    (port_clock),
+    .write_reset  (port_half_reset),
+    .write_checks (port_checks),
+    .push         (command_push),
+    .push_data    (command_push_data),
+    .freed        (command_freed),
+    .read_clk     (mc_clock),
+    .read_reset   (mc_fifo_reset),
+    .read_checks  (mc_checks),
+    .pop          (command_pop),
+    .empty        (command_empty),
+    .pop_data     (command_data)
   );
 
   rob_cdc_fifo #(
     .WIDTH (128),
     .DEPTH (CROSSING_DEPTH)
   ) u_wdata_fifo (
-    .test_enable (scan_enable),
-    .write_clk   (port_clock),
-    .write_reset (port_half_reset),
-    .push        (wdata_push),
-    .push_data   (wdata_push_data),
-    .freed       (wdata_freed),
-    .read_clk    (mc_clock),
-    .read_reset  (mc_fifo_reset),
-    .pop         (wdata_pop),
-    .empty       (wdata_empty),
-    .pop_data    (wdata_data)
+    .test_enable  (scan_enable),
+    .write_clk    (port_clock),
+    .write_reset  (port_half_reset),
+    .write_checks (port_checks),
+    .push         (wdata_push),
+    .push_data    (wdata_push_data),
+    .freed        (wdata_freed),
+    .read_clk     (mc_clock),
+    .read_reset   (mc_fifo_reset),
+    .read_checks  (mc_checks),
+    .pop          (wdata_pop),
+    .empty        (wdata_empty),
+    .pop_data     (wdata_data)
   );
 
   // Credits flow only towards the top, so the return side leaves freed open
@@ -276,34 +302,38 @@ module rob_channel #(
     .WIDTH (ReturnWidth),
     .DEPTH (CROSSING_DEPTH)
   ) u_return_fifo (
-    .test_enable (scan_enable),
-    .write_clk   (mc_clock),
-    .write_reset (mc_fifo_reset),
-    .push        (return_push),
-    .push_data   (return_push_data),
-    .freed       (),
-    .read_clk    (port_clock),
-    .read_reset  (port_half_reset),
-    .pop         (return_pop),
-    .empty       (return_empty),
-    .pop_data    (return_data)
+    .test_enable  (scan_enable),
+    .write_clk    (mc_clock),
+    .write_reset  (mc_fifo_reset),
+    .write_checks (mc_checks),
+    .push         (return_push),
+    .push_data    (return_push_data),
+    .freed        (),
+    .read_clk     (port_clock),
+    .read_reset   (port_half_reset),
+    .read_checks  (port_checks),
+    .pop          (return_pop),
+    .empty        (return_empty),
+    .pop_data     (return_data)
   );
 
   rob_cdc_fifo #(
     .WIDTH (4),
     .DEPTH (CROSSING_DEPTH)
   ) u_ack_fifo (
-    .test_enable (scan_enable),
-    .write_clk   (mc_clock),
-    .write_reset (mc_fifo_reset),
-    .push        (ack_push),
-    .push_data   (ack_push_entry),
-    .freed       (),
-    .read_clk    (port_clock),
-    .read_reset  (port_half_reset),
-    .pop         (ack_pop),
-    .empty       (ack_empty),
-    .pop_data    (ack_entry)
+    .test_enable  (scan_enable),
+    .write_clk    (mc_clock),
+    .write_reset  (mc_fifo_reset),
+    .write_checks (mc_checks),
+    .push         (ack_push),
+    .push_data    (ack_push_entry),
+    .freed        (),
+    .read_clk     (port_clock),
+    .read_reset   (port_half_reset),
+    .read_checks  (port_checks),
+    .pop          (ack_pop),
+    .empty        (ack_empty),
+    .pop_data     (ack_entry)
   );
   // verilator lint_on PINCONNECTEMPTY
 
@@ -313,6 +343,7 @@ module rob_channel #(
     .reset             (channel_reset_mc),
     .port_reset        (port_reset_mc),
     .test_enable       (scan_enable),
+    .checks            (mc_checks),
     .discard           (discard),
     .command_empty     (command_empty),
     .command_data      (command_data),
@@ -353,6 +384,8 @@ module rob_channel #(
     .clk               (mc_clock),
     .reset             (channel_reset_mc),
     .discard           (discard),
+    .port_reset        (port_reset_mc),
+    .checks            (mc_checks),
     .allocate          (allocate),
     .allocate_slot     (allocate_slot),
     .allocate_line     (allocate_line),
@@ -371,9 +404,11 @@ module rob_channel #(
     .beat_valid        (atomic_beat_valid),
     .beat_slot         (atomic_beat_slot),
     .beat_index        (atomic_beat_index),
+    .beat_last         (atomic_beat_last),
     .beat_data         (atomic_beat_data),
     .ack_valid         (atomic_ack_valid),
     .ack_slot          (atomic_ack_slot),
+    .ack_dropped       (atomic_ack_dropped),
     .return_valid      (atomic_return_valid),
     .return_tag        (atomic_return_tag),
     .return_old        (atomic_return_old),
@@ -385,6 +420,7 @@ module rob_channel #(
     .clk                 (mc_clock),
     .reset               (channel_reset_mc),
     .discard             (discard),
+    .checks              (mc_checks),
     .mc_rdata_valid      (mc_rdata_valid),
     .mc_rdata_data       (mc_rdata_data),
     .mc_rdata_id         (mc_rdata_id),
@@ -398,9 +434,11 @@ module rob_channel #(
     .atomic_beat_valid   (atomic_beat_valid),
     .atomic_beat_slot    (atomic_beat_slot),
     .atomic_beat_index   (atomic_beat_index),
+    .atomic_beat_last    (atomic_beat_last),
     .atomic_beat_data    (atomic_beat_data),
     .atomic_ack_valid    (atomic_ack_valid),
     .atomic_ack_slot     (atomic_ack_slot),
+    .atomic_ack_dropped  (atomic_ack_dropped),
     .atomic_return_valid (atomic_return_valid),
     .atomic_return_tag   (atomic_return_tag),
     .atomic_return_old   (atomic_return_old),

@@ -5,6 +5,7 @@ module rob_channel_ingress #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         checks,
 
   // Top side
   input  logic         top_cmd_valid,
@@ -93,8 +94,8 @@ module rob_channel_ingress #(
       top_cmd_credit   <= 1'b0;
       top_wdata_credit <= 1'b0;
     end else begin
-      assert (command_owed <= FullCredit);
-      assert (wdata_owed <= FullCredit);
+      assert (!checks || command_owed <= FullCredit);
+      assert (!checks || wdata_owed <= FullCredit);
       command_owed     <= command_owed + CreditWidth'(command_freed) - CreditWidth'(command_give)
                           + (credit_start ? FullCredit : '0);
       wdata_owed       <= wdata_owed + CreditWidth'(wdata_freed) - CreditWidth'(wdata_give)

@@ -4,6 +4,7 @@ module rob_channel_return (
   input  logic         clk,
   input  logic         reset,
   input  logic         discard,
+  input  logic         checks,
 
   // Controller answers
   input  logic         mc_rdata_valid,
@@ -23,9 +24,11 @@ module rob_channel_return (
   output logic         atomic_beat_valid,
   output logic [1:0]   atomic_beat_slot,
   output logic [1:0]   atomic_beat_index,
+  output logic         atomic_beat_last,
   output logic [127:0] atomic_beat_data,
   output logic         atomic_ack_valid,
   output logic [1:0]   atomic_ack_slot,
+  input  logic         atomic_ack_dropped,
   input  logic         atomic_return_valid,
   input  logic [6:0]   atomic_return_tag,
   input  logic [63:0]  atomic_return_old,
@@ -80,8 +83,8 @@ module rob_channel_return (
     if (reset) begin
       beat_index <= 2'd0;
     end else if (rdata_valid) begin
-      assert (!rdata_last || beat_index == 2'd3);
-      assert (!rdata_id[7] || rdata_id[7:2] == 6'b110000);
+      assert (!checks || !rdata_last || beat_index == 2'd3);
+      assert (!checks || !rdata_id[7] || rdata_id[7:2] == 6'b110000);
       beat_index <= rdata_last ? 2'd0 : beat_index + 2'd1;
     end
   end
@@ -92,6 +95,7 @@ module rob_channel_return (
   assign atomic_beat_valid = rdata_valid && (rdata_id[7:2] == 6'b110000);
   assign atomic_beat_slot  = rdata_id[1:0];
   assign atomic_beat_index = beat_index;
+  assign atomic_beat_last  = rdata_last;
   assign atomic_beat_data  = rdata_data;
   assign atomic_ack_valid  = wack_valid && (wack_id[7:2] == 6'b110100);
   assign atomic_ack_slot   = wack_id[1:0];
@@ -101,7 +105,7 @@ module rob_channel_return (
 
   always_ff @(posedge clk) begin
     if (!reset && wack_valid) begin
-      assert (wack_id[7:4] == 4'b1000 || wack_id[7:2] == 6'b110100);
+      assert (!checks || wack_id[7:4] == 4'b1000 || wack_id[7:2] == 6'b110100);
     end
   end
 
@@ -125,9 +129,12 @@ module rob_channel_return (
   // Count discarded answers
   // The Gray count steps at most once per cycle so that the ring reads it
   // cleanly, and a second discard in one cycle waits in the pending count.
+  // Atomic read beats count too: every atomic read answered in a drain was
+  // issued before the reset, and only its old value is lost.
   assign dropped_total = {1'b0, dropped_pending}
-                         + 6'(line_beat && discard)
-                         + 6'(writeback_ack && discard);
+                         + 6'(rdata_valid && discard)
+                         + 6'(writeback_ack && discard)
+                         + 6'(atomic_ack_dropped);
   assign dropped_next  = dropped_count + 8'd1;
 
   always_ff @(posedge clk) begin
@@ -136,7 +143,7 @@ module rob_channel_return (
       dropped_count   <= '0;
       dropped_gray    <= '0;
     end else if (dropped_total != '0) begin
-      assert (dropped_total <= 6'd31);
+      assert (!checks || dropped_total <= 6'd31);
       dropped_pending <= 5'(dropped_total - 6'd1);
       dropped_count   <= dropped_next;
       dropped_gray    <= dropped_next ^ (dropped_next >> 1);

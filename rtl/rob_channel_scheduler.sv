@@ -5,6 +5,7 @@ module rob_channel_scheduler (
   input  logic              reset,
   input  logic              port_reset,
   input  logic              test_enable,
+  input  logic              checks,
   output logic              discard,
 
   // Command and write-data crossings, read side
@@ -303,7 +304,7 @@ module rob_channel_scheduler (
       send_index  <= 2'd0;
     end else begin
       if (issue_valid && issue_write) begin
-        assert (!burst_busy);
+        assert (!checks || !burst_busy);
         burst_busy <= 1'b1;
       end else if (send_go && send_last) begin
         burst_busy <= 1'b0;
@@ -383,8 +384,8 @@ module rob_channel_scheduler (
       reads_outstanding      <= '0;
       writebacks_outstanding <= '0;
     end else begin
-      assert (!(read_done && reads_outstanding == '0));
-      assert (!(writeback_done && writebacks_outstanding == '0));
+      assert (!checks || !(read_done && reads_outstanding == '0));
+      assert (!checks || !(writeback_done && writebacks_outstanding == '0));
       reads_outstanding      <= reads_outstanding + 8'(issue_read_line) - 8'(read_done);
       writebacks_outstanding <= writebacks_outstanding + 5'(issue_writeback) - 5'(writeback_done);
     end
