@@ -509,7 +509,7 @@ A packet must be preceded by at least one idle cycle.
      - DROPPED
      - read
      - 0x00
-     - controller answers (read beats and acknowledges) discarded after port resets, modulo 256
+     - controller answers (read beats and acknowledges) that arrive in the drain after a port reset, modulo 256
    * - 0x03
      - ATOMICS
      - read
