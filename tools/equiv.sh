@@ -46,7 +46,10 @@ if grep -q 'SDFH[x0-9]*_ASAP7' "$netlist"; then
 import re, sys
 path, top = sys.argv[1], sys.argv[2]
 text = open(path).read()
-start = text.index(f"module {top}(")
+found = re.search(rf"^\s*module\s+{top}\s*\(", text, flags=re.M)
+if not found:
+    sys.exit("equiv: no module " + top + " in the netlist")
+start = found.start()
 head_end = text.index(");", start)
 head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[start:head_end])
 body = text[head_end:]
