@@ -19,3 +19,4 @@ FORCE:
 include $(ROOT)/tools/synth.mk
 -include $(ROOT)/flow/layout.mk
 -include $(ROOT)/model/model.mk
+include $(ROOT)/ci/ci.mk

@@ -92,6 +92,10 @@ LAYOUT_PLACE_STAGES := 3_3_place_gp 3_4_place_resized 3_5_place_dp
 $(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl
 
+# Stage netlists, for the equivalence check
+$(LAYOUT_BUILD)/%.v: $(LAYOUT_BUILD)/%.odb
+	LAYOUT_DB=$< LAYOUT_VERILOG=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_verilog.tcl
+
 .PHONY: layout-channel-floorplan layout-channel-abstract layout-channel-view layout-channel-gpl layout-channel-place
 .PHONY: layout-channel-report layout-channel-check layout-channel-design-check
 .PHONY: layout-top-floorplan layout-top-gpl layout-top-place layout-top-report layout-top-check
@@ -120,7 +124,7 @@ $(CHANNEL_LIB): $(CHANNEL_RESULTS)/3_5_place_dp.odb
 
 layout-channel-gpl: layout-channel-floorplan
 	$(call layout_flow,rob_channel) $(CHANNEL_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_RESULTS)/3_3_place_gp.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_RESULTS)/3_3_place_gp.def $(CHANNEL_RESULTS)/3_3_place_gp.v
 
 layout-channel-place: layout-channel-gpl
 	$(call layout_flow,rob_channel) place

@@ -19,3 +19,8 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Partitions, by the abstract that the partition's layout writes
+[[macro]]
+name = "rob_channel"
+lef = "build/layout/rob_channel/rob_channel.lef"

@@ -1,0 +1,40 @@
+# Continuous integration
+
+CI_CORES ?= 8
+CI_OUT := build/ci
+CI_FUNCTION := lock,design,bench
+CI_GPL := $(CHANNEL_RESULTS)/3_3_place_gp
+CI_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
+
+# One step: $(call ci_step,NAME,COMMAND)
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); cd $(ROOT) && $(2) \
+	  || { echo "ci: $(1) FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: ci ci-tools
+
+# Team tools, named by their fragments
+ci-tools:
+	@for tool in $(SYNTH_TOOL) $(EQUIV_TOOL) $(LAYOUT_EXE); do \
+	  command -v $$tool >/dev/null || { echo "ci: no $$tool"; exit 1; }; \
+	  echo "ci: $$($$tool --version | head -1)"; \
+	done
+
+# The steps run in this order and stop at the first failure.
+ci: ci-tools
+	$(call ci_step,function of rob_top,\
+	  signoff run signoff/rob_top.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/top_function)
+	$(call ci_step,function of rob_channel,\
+	  signoff run signoff/rob_channel.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/channel_function)
+	$(call ci_step,layout of rob_channel through global placement,$(CI_MAKE) layout-ci)
+	$(call ci_step,equivalence of the placed rob_channel,$(CI_MAKE) equiv-channel EQUIV_NETLIST=$(CI_GPL).v)
+	$(call ci_step,early constraints of rob_channel,\
+	  signoff run signoff/rob_channel.toml --early $(CI_GPL).def -j $(CI_CORES) --out $(CI_OUT)/channel_early)
+	$(call ci_step,synthesis of rob_top,$(CI_MAKE) synth-top)
+	$(call ci_step,abstract of rob_channel for the top,$(CI_MAKE) layout-channel-abstract)
+	$(call ci_step,early constraints of rob_top,\
+	  signoff run signoff/rob_top.toml --early build/synth/rob_top/synth.v -j $(CI_CORES) --out $(CI_OUT)/top_early)
+	@echo "ci: all steps passed"
