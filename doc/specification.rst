@@ -161,6 +161,12 @@ Completions
 
 ``rob_stream_order`` keeps, for each stream, a linked list of tags in
 acceptance order, with head and tail registers and one link register per tag.
+The second tag of each list has a register of its own, so a pop moves it up
+at once, and its successor is looked up in the following cycle. An accepted
+tag joins its list one cycle after acceptance. A new head is shown one cycle
+before it becomes valid, because the completion decodes the heads into
+registers.
+
 A stream is ready when its head tag's complete flag is set. The complete flag
 of a tag is kept in ``rob_tag_state`` and set by the last beat, by the
 channel-reset multiwrite or at acceptance for an error, so a line that
@@ -173,8 +179,10 @@ Two fetchers, one for each half, then fill the slot:
 - A half that has been written (its bank port register has held it) is read
   from its bank.
 - A half that has not been written yet waits in the slot and is taken from
-  its bank's port register in the cycle in which that register holds it. It
-  is never read from the bank early.
+  its bank's port register in the cycle in which that register holds it. If
+  its half-line register is still taken in that cycle, it is read from the
+  bank instead, which stores it at the edge that loads the read. It is never
+  read from the bank earlier.
 - An error completion or the missing half of an atomic needs no fetch.
 
 A bank read that meets a write of the owner partition in the same cycle loses
@@ -182,9 +190,12 @@ the first time. After one loss it wins, unless the owner's return buffer
 holds more than one half-line, in which case the write still wins. With that
 rule a return buffer never holds more than four half-lines.
 
-The completion output register sends half 0 then half 1 (one beat for an
-atomic or an error). The host tag comes from the tag table, read when the
-line is granted. The tag is freed when the last beat is taken.
+Completion beats leave through a two-entry output buffer, the port register
+and a skid register behind it. The unit pushes a beat while the skid register
+is empty, so ``host_cpl_ready`` only decides whether the port register loads.
+Half 0 goes out before half 1 (one beat for an atomic or an error). The host
+tag comes from the tag table, read when the line is granted. The tag is freed
+in the cycle after its last beat is taken.
 
 Latency of a conflict-free read at the head of its stream, in ``clk_port``
 edges from the edge that takes its last beat into the top:

@@ -51,10 +51,12 @@ module rob_return_crossbar (
   logic [3:0]             assembly_load;
   logic [3:0]             assembly_clk;
 
-  // Return buffers
+  // Return buffers, each entry with its bank in one-hot form
   logic [3:0][3:0]        entry_valid;
+  logic [3:0][3:0]        entry_held;
+  logic [3:0][3:0]        written_last;
   logic [3:0][3:0][6:0]   entry_tag;
-  logic [3:0][3:0]        entry_half;
+  logic [3:0][3:0][3:0]   entry_bank;
   logic [3:0][3:0][255:0] entry_data;
   logic [3:0][3:0][3:0]   entry_older;
   logic [3:0][3:0]        entry_load;
@@ -63,27 +65,35 @@ module rob_return_crossbar (
   logic [3:0]             take;
   logic [3:0]             push;
   logic [3:0][255:0]      push_data;
+  logic [3:0][3:0]        push_bank;
   logic [3:0]             buffer_full;
   logic [3:0]             buffer_low;
   logic [3:0][3:0]        lowest_free;
 
-  // Write candidates
-  logic [1:0]             cycle;
-  logic [3:0][1:0]        owned_bank;
-  logic [3:0][3:0]        match;
-  logic [3:0][3:0]        oldest;
-  logic [3:0]             has_candidate;
+  // Bank ownership, one-hot by cycle, indexed [bank][partition]
+  logic [3:0]             turn;
+  logic [3:0][3:0]        owner;
+  logic [3:0][3:0]        owner_next;
+
+  // Entry of each partition that leaves in this cycle if its write wins, chosen in the cycle before
+  logic [3:0][3:0]        leaving;
+  logic [3:0][3:0]        leaving_data;
+  logic [3:0]             has_leaving;
+  logic [3:0][3:0]        next_match;
+  logic [3:0][3:0]        next_oldest;
+  logic [3:0]             next_push;
+  logic [3:0][3:0]        leaving_next;
   logic [3:0][5:0]        candidate_row;
   logic [3:0][255:0]      candidate_data;
 
   // Bank arbitration
-  logic [3:0][1:0]        owner;
   logic [3:0]             write_candidate;
   logic [3:0]             owner_low;
   logic [3:0][5:0]        write_row;
   logic [3:0][255:0]      write_data;
   logic [3:0]             write_win;
   logic [3:0]             popped;
+  logic [3:0][3:0]        written_entry;
   logic [3:0]             port_clk;
 
   logic [3:0][63:0]       written;
@@ -118,6 +128,7 @@ module rob_return_crossbar (
       end else begin
         push_data[k] = {128'd0, capture_data[k]};
       end
+      push_bank[k] = 4'(1 << {capture_tag[k][0], capture_beat[k][1]});
     end
   end
 
@@ -156,33 +167,88 @@ module rob_return_crossbar (
   // Rotate bank ownership every cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      cycle <= '0;
+      turn <= 4'b0001;
     end else begin
-      cycle <= cycle + 2'd1;
+      turn <= {turn[2:0], turn[3]};
     end
   end
 
-  // Find the oldest entry for the owned bank
+  // Find the owners in this cycle and the next
+  // In cycle c partition p owns bank (p + c) mod 4, so the owner of bank b is (b - c) mod 4.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        owner[b][p]      = turn[(b - p) & 3];
+        owner_next[b][p] = turn[(b - p - 1) & 3];
+      end
+    end
+  end
+
+  // Choose the entry that leaves in the next cycle
+  // Entries of the bank owned next are not touched by this cycle's write, which is to another bank,
+  // so the choice is made from the present entries and the half-line that arrives now, and registered.
+  // The write arbitration then starts from registers.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      owned_bank[p] = 2'(p) + cycle;
       for (int i = 0; i < 4; i++) begin
-        match[p][i] = entry_valid[p][i] & ({entry_tag[p][i][0], entry_half[p][i]} == owned_bank[p]);
+        next_match[p][i] = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          next_match[p][i] = next_match[p][i] | (owner_next[b][p] & entry_bank[p][i][b]);
+        end
+        next_match[p][i] = next_match[p][i] & entry_held[p][i];
       end
       for (int i = 0; i < 4; i++) begin
-        oldest[p][i] = match[p][i];
+        next_oldest[p][i] = next_match[p][i];
         for (int j = 0; j < 4; j++) begin
-          if (j != i && match[p][j] && entry_older[p][j][i]) begin
-            oldest[p][i] = 1'b0;
+          if (j != i && next_match[p][j] && entry_older[p][j][i]) begin
+            next_oldest[p][i] = 1'b0;
           end
         end
       end
-      has_candidate[p]  = |match[p];
+      next_push[p] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        next_push[p] = next_push[p] | (owner_next[b][p] & push_bank[p][b]);
+      end
+      if (|next_match[p]) begin
+        leaving_next[p] = next_oldest[p];
+      end else if (next_push[p]) begin
+        leaving_next[p] = entry_load[p];
+      end else begin
+        leaving_next[p] = '0;
+      end
+    end
+  end
+
+  // Keep a second copy of the choice for the wide data multiplexer, to keep its load off the arbitration
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaving      <= '0;
+      leaving_data <= '0;
+    end else begin
+      leaving      <= leaving_next;
+      leaving_data <= leaving_next;
+    end
+  end
+
+  // Take each partition's leaving entry, then each bank's owner
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      has_leaving[p]    = |leaving[p];
       candidate_row[p]  = '0;
       candidate_data[p] = '0;
       for (int i = 0; i < 4; i++) begin
-        candidate_row[p]  = candidate_row[p] | ({6{oldest[p][i]}} & entry_tag[p][i][6:1]);
-        candidate_data[p] = candidate_data[p] | ({256{oldest[p][i]}} & entry_data[p][i]);
+        candidate_row[p]  = candidate_row[p] | ({6{leaving[p][i]}} & entry_tag[p][i][6:1]);
+        candidate_data[p] = candidate_data[p] | ({256{leaving_data[p][i]}} & entry_data[p][i]);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      write_candidate[b] = |(owner[b] & has_leaving);
+      owner_low[b]       = |(owner[b] & buffer_low);
+      write_row[b]       = '0;
+      write_data[b]      = '0;
+      for (int p = 0; p < 4; p++) begin
+        write_row[b]  = write_row[b] | ({6{owner[b][p]}} & candidate_row[p]);
+        write_data[b] = write_data[b] | ({256{owner[b][p]}} & candidate_data[p]);
       end
     end
   end
@@ -190,17 +256,17 @@ module rob_return_crossbar (
   // Pick the entry for a new half-line
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      buffer_full[p] = &entry_valid[p];
-      buffer_low[p]  = ($countones(entry_valid[p]) <= 1);
+      buffer_full[p] = &entry_held[p];
+      buffer_low[p]  = ($countones(entry_held[p]) <= 1);
       lowest_free[p] = '0;
       for (int i = 3; i >= 0; i--) begin
-        if (!entry_valid[p][i]) begin
+        if (!entry_held[p][i]) begin
           lowest_free[p] = 4'(1 << i);
         end
       end
       // Reuse the entry that leaves in this cycle when the buffer is full
       if (buffer_full[p]) begin
-        entry_load[p] = {4{push[p]}} & oldest[p];
+        entry_load[p] = {4{push[p]}} & leaving[p];
       end else begin
         entry_load[p] = {4{push[p]}} & lowest_free[p];
       end
@@ -210,33 +276,30 @@ module rob_return_crossbar (
   // Arbitrate each bank between the owner write and a completion read
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      owner[b]           = 2'(b) - cycle;
-      write_candidate[b] = has_candidate[owner[b]];
-      owner_low[b]       = buffer_low[owner[b]];
-      write_row[b]       = candidate_row[owner[b]];
-      write_data[b]      = candidate_data[owner[b]];
-      read_grant[b]      = read_request[b] & (~write_candidate[b] | (read_retry[b] & owner_low[b]));
-      write_win[b]       = write_candidate[b] & ~read_grant[b];
+      read_grant[b] = read_request[b] & (~write_candidate[b] | (read_retry[b] & owner_low[b]));
+      write_win[b]  = write_candidate[b] & ~read_grant[b];
     end
     for (int p = 0; p < 4; p++) begin
-      popped[p] = write_win[owned_bank[p]];
+      popped[p] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        popped[p] = popped[p] | (owner[b][p] & write_win[b]);
+      end
+      written_entry[p] = {4{popped[p]}} & leaving[p];
     end
   end
 
-  // Keep entries in arrival order
+  // Free a written entry at the next edge
+  // The write decision waits for the completion's read requests, so the entry's valid flag takes it one
+  // cycle later, and every user sees the entry through the registered mask.
+  assign entry_held = entry_valid & ~written_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
+      entry_valid  <= '0;
+      written_last <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (entry_load[p][i]) begin
-            entry_valid[p][i] <= 1'b1;
-          end else if (popped[p] && oldest[p][i]) begin
-            entry_valid[p][i] <= 1'b0;
-          end
-        end
-      end
+      entry_valid  <= entry_held | entry_load;
+      written_last <= written_entry & ~entry_load;
     end
   end
 
@@ -264,24 +327,31 @@ module rob_return_crossbar (
       );
 
       logic [6:0]   tag_q;
-      logic         half_q;
+      logic [3:0]   bank_q;
       logic [255:0] data_q;
 
       always_ff @(posedge entry_clk[p][i]) begin
         tag_q  <= capture_tag[p];
-        half_q <= capture_beat[p][1];
+        bank_q <= push_bank[p];
         data_q <= push_data[p];
       end
 
       assign entry_tag[p][i]  = tag_q;
-      assign entry_half[p][i] = half_q;
+      assign entry_bank[p][i] = bank_q;
       assign entry_data[p][i] = data_q;
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      ret_path_empty[k] = ~capture_valid[k] & ~assembly_valid[k] & ~|entry_valid[k];
+  // Report an empty return path from registers
+  // The flag lags the path by a cycle, and a beat at the inputs clears it at once, so it never reports
+  // a path empty that holds a beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ret_path_empty <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        ret_path_empty[k] <= ~capture_valid[k] & ~assembly_valid[k] & ~|entry_held[k] & ~ret_valid[k];
+      end
     end
   end
 
@@ -325,14 +395,16 @@ module rob_return_crossbar (
     assign bank_wd[b] = data_q;
   end
 
-  // Track the halves written to each bank
+  // Mark a half written once its bank port register has held it
+  // The flag is set from the port register in the cycle after the write is decided, because the
+  // decision comes late. The completion takes the half from the port register in that cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       written <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         for (int r = 0; r < 64; r++) begin
-          if (write_win[b] && write_row[b] == 6'(r)) begin
+          if (bank_ce[b] && bank_we[b] && bank_addr[b] == 6'(r)) begin
             written[b][r] <= 1'b1;
           end else if (accept_valid && accept_tag[0] == b[1] && accept_tag[6:1] == 6'(r)) begin
             written[b][r] <= 1'b0;
