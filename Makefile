@@ -11,12 +11,14 @@ help:
 	@echo "make synth-top        rob_top, with rob_channel as a black box"
 	@echo "make synth-depths     rob_channel at each of SYNTH_DEPTHS, with a table of the counts"
 	@echo "make equiv-channel    rob_channel's netlist against its RTL (EQUIV_NETLIST=FILE for another)"
+	@echo "make sim             one testbench run in the simulator (SIM_TEST=name SIM_SEED=n)"
 
 # Stages redo on a change of content: each recipe compares a stamp of its inputs' sums and skips when it is
 # the same, so FORCE only makes make ask.
 FORCE:
 
 include $(ROOT)/tools/synth.mk
+include $(ROOT)/tools/sim.mk
 -include $(ROOT)/flow/layout.mk
 -include $(ROOT)/model/model.mk
 include $(ROOT)/ci/ci.mk
