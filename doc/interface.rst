@@ -185,7 +185,7 @@ It is low while the port reset is in effect and while both input registers
 are full. They fill when all 128 internal tags are in use, so
 ``host_req_ready`` falls at most two transfers after the last free tag is
 taken. They also fill while the request stage is held (an atomic waiting for
-a writeback to its line, see "Ordering"); up to four requests accepted after
+a writeback to its line, see "Ordering"); up to five requests accepted after
 the held atomic then wait inside the block. A request waiting for a tag keeps
 its place in its stream's order.
 
@@ -571,7 +571,10 @@ Resets in traffic
    * - ``rst_mcK_n`` alone
      - Every request outstanding on channel ``K`` completes with an error,
        including requests to ``K`` accepted while the reset is in effect and
-       up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises. Writebacks
+       up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises. A request
+       that is still waiting in the input registers for a free tag (see
+       "Host requests") when the channel's flush ends is not failed: it is
+       issued after the reset and completes with its data. Writebacks
        to channel ``K`` that are not yet acknowledged are dropped, counted in
        WB_DROPPED, and release their tracker entries. The other channels, and
        requests to channel ``K`` whose data had all reached the top, are not

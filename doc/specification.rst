@@ -99,7 +99,9 @@ Reads
 
 ``rob_request_ingress`` registers each request transfer. A request is taken
 when a free tag is waiting in the tag pool's output register and stage S1 can
-move; ``host_req_ready`` is computed from registers only. At acceptance the
+move; ``host_req_ready`` is computed from registers only. The pool offers the
+lowest free tag of each quarter of the tags, and a tag counts as allocated
+from the cycle after it is first offered. At acceptance the
 request's line, host tag, word and opcode are written into the tag table at
 the new tag's row, the tag is appended to its stream's list, and its tag
 state is written (stream, channel, atomic flag). A request with a reserved
@@ -115,7 +117,8 @@ flags before S2 decides: the release mask of a cycle is applied to the flags
 that S1 latches in that cycle and to the flags that S2 reads in that cycle,
 and the same mask clears tracker entries and wakes parked tags at the end of
 that cycle. While S2 holds (its command queue is full, or an atomic waits), it writes
-its masked flags back every cycle. A read can therefore never park on an
+its masked flags back every cycle. S2 also holds while a writeback's last beat
+at the head of the tracker's path claims the same command queue. A read can therefore never park on an
 entry whose release it has already passed.
 
 A parked read is woken when its entry is released, whether or not another
@@ -244,7 +247,9 @@ Writebacks
 A writeback takes a free tracker entry at its first beat. Its beats go to the
 channel's write-beat queue as they arrive, and its write command follows the
 fourth beat into the command queue, so beats and commands stay in the same
-order. The entry is held until the controller's acknowledge crosses back.
+order. The tracker's path between the port and the queues holds three beats,
+enough for one beat per cycle, and each write-beat queue holds one writeback,
+so that a channel waiting for write-data credit holds no beat in the path. The entry is held until the controller's acknowledge crosses back.
 
 Up to four acknowledges arrive in one cycle, one from each partition. They
 are registered next to ``rob_tag_state`` and form a 16-bit release mask. The
@@ -401,7 +406,9 @@ are read have no reset.
        wins over an atomic held in S2. The top keeps this channel
        flush for eight cycles after its synchronized reset ends, so that
        requests already in S1, S2 and the re-dispatch pipeline are flushed
-       too. Errored tags rejoin the free map once partition ``K`` reports its
+       too. These stages and the request slots drop a request from the cycle
+       after its channel's flush starts, and a request accepted in the last
+       cycle of a flush fails. Errored tags rejoin the free map once partition ``K`` reports its
        return path empty (``top_ret_idle``) after the flush.
    * - ``rst_ring_n``
      - ``clk_ring`` at both levels

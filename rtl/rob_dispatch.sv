@@ -2,12 +2,17 @@
 
 module rob_dispatch #(
   parameter int COMMAND_DEPTH = 2,
-  parameter int BEAT_DEPTH    = 8
+  // One writeback per channel
+  // A whole writeback leaves the tracker's path while its channel waits for
+  // write-data credit, so writebacks to other channels pass it. No throughput
+  // target asks for more.
+  parameter int BEAT_DEPTH    = 4
 ) (
   input  logic                clk,
   input  logic                reset,
   input  logic                scan_enable,
   input  logic [3:0]          chan_flush,
+  input  logic [3:0]          stage_flush,
 
   // Reads and atomics from S2
   input  logic                command_valid,
@@ -26,6 +31,8 @@ module rob_dispatch #(
   input  logic [1:0]          beat_channel,
   input  logic [127:0]        beat_data,
   input  logic [3:0]          write_command,
+  input  logic [3:0]          write_claim,
+  input  logic [3:0]          write_route,
   input  logic [39:0]         write_line,
   input  logic [3:0]          write_entry,
   output logic [3:0]          beat_room,
@@ -47,14 +54,18 @@ module rob_dispatch #(
 
   // Re-dispatch of released reads
   input  logic [127:0]        tag_redispatch,
-  input  logic [127:0]        tag_complete,
+  input  logic                pick_failed,
   output logic                pick_valid,
   output logic [6:0]          pick_tag,
+  output logic [7:0]          pick_group,
+  output logic [15:0]         pick_member,
   input  logic                tt_cpl_read,
   output logic                tt_read,
   output logic [6:0]          tt_read_addr,
   input  logic [63:0]         tt_rdata,
   output logic                again_valid,
+  output logic                again_pending,
+  output logic                again_source,
   output logic [6:0]          again_tag,
   output logic [39:0]         again_line,
   output logic [1:0]          again_channel,
@@ -105,12 +116,11 @@ module rob_dispatch #(
   logic                      candidate_valid;
   logic [6:0]                candidate;
   logic [1:0]                read_channel;
-  logic                      again_pending;
 
   // Select queue inputs
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (write_command[k]) begin
+      if (write_route[k]) begin
         command_in[k] = '{kind: KindWrite, line: write_line, tag: {3'd0, write_entry}};
       end else begin
         command_in[k] = '{kind: command_atomic ? KindAtomic : KindRead, line: command_line, tag: command_tag};
@@ -136,14 +146,20 @@ module rob_dispatch #(
         beat_tail[k]     <= '0;
         beat_count[k]    <= '0;
       end else begin
-        command_head[k]  <= command_head[k] + CommandPointer'(command_pop[k]);
-        command_tail[k]  <= command_tail[k] + CommandPointer'(command_push[k]);
-        command_count[k] <= command_count[k] + (CommandPointer + 1)'(command_push[k])
-                                             - (CommandPointer + 1)'(command_pop[k]);
-        beat_head[k]     <= beat_head[k] + BeatPointer'(beat_pop[k]);
-        beat_tail[k]     <= beat_tail[k] + BeatPointer'(beat_push[k]);
-        beat_count[k]    <= beat_count[k] + (BeatPointer + 1)'(beat_push[k])
-                                          - (BeatPointer + 1)'(beat_pop[k]);
+        command_head[k] <= command_head[k] + CommandPointer'(command_pop[k]);
+        command_tail[k] <= command_tail[k] + CommandPointer'(command_push[k]);
+        beat_head[k]    <= beat_head[k] + BeatPointer'(beat_pop[k]);
+        beat_tail[k]    <= beat_tail[k] + BeatPointer'(beat_push[k]);
+        if (command_push[k] && !command_pop[k]) begin
+          command_count[k] <= command_count[k] + 1'b1;
+        end else if (command_pop[k] && !command_push[k]) begin
+          command_count[k] <= command_count[k] - 1'b1;
+        end
+        if (beat_push[k] && !beat_pop[k]) begin
+          beat_count[k] <= beat_count[k] + 1'b1;
+        end else if (beat_pop[k] && !beat_push[k]) begin
+          beat_count[k] <= beat_count[k] - 1'b1;
+        end
       end
     end
   end
@@ -219,13 +235,13 @@ module rob_dispatch #(
     end
   end
 
+  // Load the command fields every cycle
+  // The partition reads them only with cmd_valid, so they need no enable.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (command_pop[k]) begin
-        cmd_kind[k] <= command_out[k].kind;
-        cmd_line[k] <= command_out[k].line;
-        cmd_tag[k]  <= command_out[k].tag;
-      end
+      cmd_kind[k] <= command_out[k].kind;
+      cmd_line[k] <= command_out[k].line;
+      cmd_tag[k]  <= command_out[k].tag;
     end
   end
 
@@ -294,7 +310,7 @@ module rob_dispatch #(
 
   // Read the line
   assign pick_valid   = slot_state != SlotIdle;
-  assign slot_failed  = tag_complete[pick_tag];
+  assign slot_failed  = pick_failed;
   assign tt_read      = slot_state == SlotWait && !tt_cpl_read && !again_pending;
   assign tt_read_addr = pick_tag;
 
@@ -324,7 +340,9 @@ module rob_dispatch #(
 
   always_ff @(posedge clk) begin
     if (slot_state == SlotIdle) begin
-      pick_tag <= candidate;
+      pick_tag    <= candidate;
+      pick_group  <= 8'd1 << candidate[6:4];
+      pick_member <= 16'd1 << candidate[3:0];
     end
   end
 
@@ -336,15 +354,21 @@ module rob_dispatch #(
     end
   end
 
-  assign again_valid = again_pending && !chan_flush[again_channel];
+  assign again_valid = again_pending && !stage_flush[again_channel];
 
+  // Keep the pending flag twice
+  // The copy selects the source of stage S1 across its whole width, and the flag
+  // itself serves the handshake.
   always_ff @(posedge clk) begin
     if (reset) begin
       again_pending <= 1'b0;
+      again_source  <= 1'b0;
     end else if (slot_state == SlotRead) begin
       again_pending <= !slot_failed;
-    end else if (again_take || chan_flush[again_channel]) begin
+      again_source  <= !slot_failed;
+    end else if (again_take || stage_flush[again_channel]) begin
       again_pending <= 1'b0;
+      again_source  <= 1'b0;
     end
   end
 
@@ -367,7 +391,7 @@ module rob_dispatch #(
         assert (!(cmd_credit[k] && cmd_credits[k] == 4'hF));
         assert (!(wdata_credit[k] && wdata_credits[k] == 4'hF));
       end
-      assert (!(command_valid && |write_command && write_command[command_channel]));
+      assert (!(command_valid && write_claim[command_channel]));
       assert (!(slot_state == SlotRead && again_pending));
     end
   end

@@ -18,6 +18,8 @@ module rob_request_ingress (
   // Tag pool
   input  logic         pool_valid,
   input  logic [6:0]   pool_tag,
+  input  logic [7:0]   pool_group,
+  input  logic [15:0]  pool_member,
   output logic         pool_take,
 
   // Acceptance record
@@ -25,8 +27,12 @@ module rob_request_ingress (
   output logic [6:0]   accept_tag,
   output logic [2:0]   accept_stream,
   output logic [1:0]   accept_channel,
-  output logic         accept_reserved,
-  output logic         accept_atomic,
+  output logic [7:0]   accept_group,
+  output logic [7:0]   accept_single_group,
+  output logic [7:0]   accept_error_group,
+  output logic [7:0]   accept_held_group,
+  output logic [15:0]  accept_member,
+  output logic [1:0]   offer_channel,
 
   // Tag-table row
   output logic [63:0]  accept_row,
@@ -55,6 +61,10 @@ module rob_request_ingress (
     logic [15:0] tag;
     logic [2:0]  stream;
     logic [63:0] operand;
+    logic [1:0][1:0] fold;
+    logic        cas;
+    logic        reserved;
+    logic        atomic;
   } request_t;
 
   typedef struct packed {
@@ -69,6 +79,8 @@ module rob_request_ingress (
   logic       compare_clk;
   logic       accept_clk;
   logic       atomic_clk;
+  logic       slot0_clk;
+  logic       slot1_clk;
 
   request_t   incoming;
   request_t   main_q;
@@ -90,36 +102,51 @@ module rob_request_ingress (
   logic       accept;
   logic       skid_valid_next;
   logic       atomic_busy;
+  logic [1:0][1:0] host_fold;
+  logic       accept_flush;
 
-  accepted_t  slot_q [2];
+  accepted_t  slot0_q;
+  accepted_t  slot1_q;
   logic [1:0] slot_valid;
+  logic [1:0] slot_dead;
+  logic       slot1_live;
   accepted_t  pushed;
   logic       push;
   logic       keep0;
   logic       keep1;
   logic       slot_ready;
 
-  assign incoming = '{
-    opcode:  host_req_opcode,
-    addr:    host_req_addr,
-    tag:     host_req_tag,
-    stream:  host_req_stream,
-    operand: host_req_operand
-  };
-
-  // Hash the line
+  // Classify and hash at the port
+  // The opcode is decoded and the line hash folded in two halves from the inputs,
+  // and both are registered with the request, because the acceptance decision
+  // and its fan-out leave no time for them behind main_q.
   always_comb begin
-    main_channel = '0;
-    for (int i = 0; i < 20; i++) begin
-      main_channel = main_channel ^ main_q.addr[6 + 2 * i +: 2];
+    for (int f = 0; f < 2; f++) begin
+      host_fold[f] = '0;
+      for (int i = 0; i < 10; i++) begin
+        host_fold[f] = host_fold[f] ^ host_req_addr[6 + 20 * f + 2 * i +: 2];
+      end
     end
   end
 
-  // Classify the main request
-  assign main_cas_first = main_q.opcode == OpcodeCas && !cas_pending;
-  assign main_reserved  = main_q.opcode > OpcodeCas;
-  assign main_atomic    = main_q.opcode != OpcodeRead && !main_reserved;
-  assign atomic_busy    = search_atomic || (slot_valid[0] && slot_q[0].atomic) || (slot_valid[1] && slot_q[1].atomic);
+  assign incoming = '{
+    opcode:   host_req_opcode,
+    addr:     host_req_addr,
+    tag:      host_req_tag,
+    stream:   host_req_stream,
+    operand:  host_req_operand,
+    fold:     host_fold,
+    cas:      host_req_opcode == OpcodeCas,
+    reserved: host_req_opcode > OpcodeCas,
+    atomic:   host_req_opcode != OpcodeRead && host_req_opcode <= OpcodeCas
+  };
+
+  assign main_channel   = main_q.fold[0] ^ main_q.fold[1];
+  assign offer_channel  = main_channel;
+  assign main_cas_first = main_q.cas && !cas_pending;
+  assign main_reserved  = main_q.reserved;
+  assign main_atomic    = main_q.atomic;
+  assign atomic_busy    = search_atomic || (slot_valid[0] && slot0_q.atomic) || (slot_valid[1] && slot1_q.atomic);
 
   // Accept from registers only
   assign accept = main_valid && !main_cas_first && pool_valid
@@ -197,11 +224,25 @@ module rob_request_ingress (
   end
 
   // Record the acceptance
+  // The tag is also kept decoded in two parts, with the group part once for
+  // every request and once for each kind of completion, so that the per-tag
+  // writes that follow need no wide fan-out of accept_tag or kind. A request
+  // accepted while its channel is flushed fails, because the slots drop it.
+  assign accept_flush = chan_flush[main_channel];
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      accept_valid <= 1'b0;
+      accept_valid        <= 1'b0;
+      accept_group        <= '0;
+      accept_single_group <= '0;
+      accept_error_group  <= '0;
+      accept_held_group   <= '0;
     end else begin
-      accept_valid <= accept;
+      accept_valid        <= accept;
+      accept_group        <= accept ? pool_group : '0;
+      accept_single_group <= accept && (main_reserved || main_atomic || accept_flush) ? pool_group : '0;
+      accept_error_group  <= accept && (main_reserved || accept_flush) ? pool_group : '0;
+      accept_held_group   <= accept && !main_reserved && accept_flush ? pool_group : '0;
     end
   end
 
@@ -214,16 +255,16 @@ module rob_request_ingress (
 
   always_ff @(posedge accept_clk) begin
     accept_tag      <= pool_tag;
+    accept_member   <= pool_member;
     accept_stream   <= main_q.stream;
     accept_channel  <= main_channel;
-    accept_reserved <= main_reserved;
-    accept_atomic   <= main_atomic;
     accept_row      <= {1'b0, main_q.opcode, main_q.addr[5:3], main_q.tag, main_q.addr[45:6]};
   end
 
   // Hold the atomic operand
   // Only one atomic may be between acceptance and its command queue, because its
-  // operand waits here and not in the search pipeline.
+  // operand waits here and not in the search pipeline. The upper half always
+  // takes the operand, which only a compare-and-swap reads, as its swap value.
   rob_clock_gate u_atomic_gate (
     .clk         (clk),
     .enable      (accept && main_atomic),
@@ -232,29 +273,31 @@ module rob_request_ingress (
   );
 
   always_ff @(posedge atomic_clk) begin
-    atomic_op   <= main_q.opcode;
-    atomic_word <= main_q.addr[5:3];
+    atomic_op              <= main_q.opcode;
+    atomic_word            <= main_q.addr[5:3];
+    atomic_operand[127:64] <= main_q.operand;
     if (main_q.opcode == OpcodeCas) begin
-      atomic_operand <= {main_q.operand, cas_compare};
+      atomic_operand[63:0] <= cas_compare;
     end else begin
-      atomic_operand <= {64'd0, main_q.operand};
+      atomic_operand[63:0] <= main_q.operand;
     end
   end
 
   // Queue requests for S1
-  // A request of a flushing channel is dropped in the cycle in which the flush
-  // fails its tag, so that no stage passes it on after the flush.
+  // A request of a flushing channel is marked dead in the slots at the next edge
+  // and dropped from there, so that the drop decision starts at a register. Its
+  // tag fails in the same cycles.
   assign push   = accept && !main_reserved;
   assign pushed = '{tag: pool_tag, line: main_q.addr[45:6], channel: main_channel, atomic: main_atomic};
 
-  assign new_valid   = slot_valid[0] && !chan_flush[slot_q[0].channel];
-  assign new_tag     = slot_q[0].tag;
-  assign new_line    = slot_q[0].line;
-  assign new_channel = slot_q[0].channel;
-  assign new_atomic  = slot_q[0].atomic;
+  assign new_valid   = slot_valid[0] && !slot_dead[0];
+  assign new_tag     = slot0_q.tag;
+  assign new_line    = slot0_q.line;
+  assign new_channel = slot0_q.channel;
+  assign new_atomic  = slot0_q.atomic;
 
-  assign keep0 = slot_valid[0] && !chan_flush[slot_q[0].channel] && !new_take;
-  assign keep1 = slot_valid[1] && !chan_flush[slot_q[1].channel];
+  assign keep0 = slot_valid[0] && !slot_dead[0] && !new_take;
+  assign keep1 = slot1_live;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,19 +310,62 @@ module rob_request_ingress (
     end
   end
 
+  // Keep the second slot's live flag as a register of its own, because it selects
+  // the data of the first slot across its whole width.
   always_ff @(posedge clk) begin
-    if (!keep0) begin
-      slot_q[0] <= keep1 ? slot_q[1] : pushed;
+    if (reset) begin
+      slot1_live <= 1'b0;
+    end else if (keep0 && keep1) begin
+      slot1_live <= !chan_flush[slot1_q.channel];
+    end else begin
+      slot1_live <= (keep0 || keep1) && push && !chan_flush[main_channel];
     end
-    if (!(keep0 && keep1)) begin
-      slot_q[1] <= pushed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep0) begin
+      slot_dead[0] <= chan_flush[slot0_q.channel];
+    end else if (keep1) begin
+      slot_dead[0] <= chan_flush[slot1_q.channel];
+    end else begin
+      slot_dead[0] <= chan_flush[main_channel];
     end
+    if (keep0 && keep1) begin
+      slot_dead[1] <= chan_flush[slot1_q.channel];
+    end else begin
+      slot_dead[1] <= chan_flush[main_channel];
+    end
+  end
+
+  // Gate the slot registers
+  // The late keep decision drives one clock gate for each slot.
+  rob_clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (!keep0),
+    .test_enable (scan_enable),
+    .gated_clk   (slot0_clk)
+  );
+
+  rob_clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (!(keep0 && keep1)),
+    .test_enable (scan_enable),
+    .gated_clk   (slot1_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot0_q <= keep1 ? slot1_q : pushed;
+  end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1_q <= pushed;
   end
 
   // Check the queue and the pool
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(keep0 && keep1 && push));
+      assert (slot1_live == (slot_valid[1] && !slot_dead[1]));
       assert (!(new_take && !new_valid));
       if (accept) begin
         assert (pool_valid);

@@ -134,6 +134,11 @@ module rob_top (
   logic         ring_clock;
   logic         reset;
   logic [3:0]   chan_flush;
+  logic [3:0]   channel_reset;
+  logic [3:0][3:0] flush_count;
+  logic [3:0]   flush_tail;
+  logic [3:0][3:0] tag_flush_tail;
+  logic [3:0][3:0] tag_flush;
   logic         ring_reset;
 
   // Partition boundary
@@ -173,8 +178,16 @@ module rob_top (
   logic [6:0]   accept_tag;
   logic [2:0]   accept_stream;
   logic [1:0]   accept_channel;
-  logic         accept_reserved;
-  logic         accept_atomic;
+  logic [7:0]   accept_group;
+  logic [7:0]   accept_single_group;
+  logic [7:0]   accept_error_group;
+  logic [7:0]   accept_held_group;
+  logic [15:0]  accept_member;
+  logic [1:0]   offer_channel;
+  logic [7:0]   pool_group;
+  logic [15:0]  pool_member;
+  logic [7:0]   offer_group;
+  logic [3:0][15:0] offer_member;
   logic [63:0]  accept_row;
   logic         new_valid;
   logic [6:0]   new_tag;
@@ -192,13 +205,19 @@ module rob_top (
   logic [127:0] tag_free;
   logic [127:0] tag_redispatch;
   logic [15:0]  release_mask;
+  logic [3:0]   stage_flush;
+  logic         pick_failed;
   logic         again_valid;
+  logic         again_pending;
+  logic         again_source;
   logic [6:0]   again_tag;
   logic [39:0]  again_line;
   logic [1:0]   again_channel;
   logic         again_take;
   logic         pick_valid;
   logic [6:0]   pick_tag;
+  logic [7:0]   pick_group;
+  logic [15:0]  pick_member;
   logic [39:0]  search_line;
   logic [15:0]  search_match;
   logic [3:0]   command_room;
@@ -213,6 +232,8 @@ module rob_top (
   logic [1:0]   beat_channel;
   logic [127:0] beat_data;
   logic [3:0]   write_command;
+  logic [3:0]   write_claim;
+  logic [3:0]   write_route;
   logic [39:0]  write_line;
   logic [3:0]   write_entry;
   logic [7:0]   dropped_gray;
@@ -274,37 +295,57 @@ module rob_top (
     .reset (reset)
   );
 
-  rob_reset_sync #(
-    .STRETCH (8)
-  ) u_flush_reset0 (
+  rob_reset_sync u_flush_reset0 (
     .clk   (port_clock),
     .rst_n (rst_mc0_n),
-    .reset (chan_flush[0])
+    .reset (channel_reset[0])
   );
 
-  rob_reset_sync #(
-    .STRETCH (8)
-  ) u_flush_reset1 (
+  rob_reset_sync u_flush_reset1 (
     .clk   (port_clock),
     .rst_n (rst_mc1_n),
-    .reset (chan_flush[1])
+    .reset (channel_reset[1])
   );
 
-  rob_reset_sync #(
-    .STRETCH (8)
-  ) u_flush_reset2 (
+  rob_reset_sync u_flush_reset2 (
     .clk   (port_clock),
     .rst_n (rst_mc2_n),
-    .reset (chan_flush[2])
+    .reset (channel_reset[2])
   );
 
-  rob_reset_sync #(
-    .STRETCH (8)
-  ) u_flush_reset3 (
+  rob_reset_sync u_flush_reset3 (
     .clk   (port_clock),
     .rst_n (rst_mc3_n),
-    .reset (chan_flush[3])
+    .reset (channel_reset[3])
   );
+
+  // Stretch each channel flush
+  // The flush runs on for eight cycles after the synchronized channel reset. Its
+  // tail is kept as a registered flag beside the count, so that chan_flush is one
+  // gate behind registers at every unit it reaches. Each quarter of the tag
+  // state's tags takes an equal copy from a tail flag of its own, because 128
+  // tags would load the first.
+  always_ff @(posedge port_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      if (channel_reset[k]) begin
+        flush_count[k] <= 4'd8;
+      end else if (flush_count[k] != 4'd0) begin
+        flush_count[k] <= flush_count[k] - 4'd1;
+      end
+      flush_tail[k] <= channel_reset[k] || flush_count[k] > 4'd1;
+      for (int q = 0; q < 4; q++) begin
+        tag_flush_tail[q][k] <= channel_reset[k] || flush_count[k] > 4'd1;
+      end
+    end
+  end
+
+  assign chan_flush = channel_reset | flush_tail;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      tag_flush[q] = channel_reset | tag_flush_tail[q];
+    end
+  end
 
   rob_reset_sync u_ring_reset (
     .clk   (ring_clock),
@@ -338,97 +379,120 @@ module rob_top (
 
   // Request side
   rob_request_ingress u_request_ingress (
-    .clk              (port_clock),
-    .reset            (reset),
-    .scan_enable      (scan_enable),
-    .chan_flush       (chan_flush),
-    .host_req_valid   (host_req_valid),
-    .host_req_ready   (host_req_ready),
-    .host_req_opcode  (host_req_opcode),
-    .host_req_addr    (host_req_addr),
-    .host_req_tag     (host_req_tag),
-    .host_req_stream  (host_req_stream),
-    .host_req_operand (host_req_operand),
-    .pool_valid       (pool_valid),
-    .pool_tag         (pool_tag),
-    .pool_take        (pool_take),
-    .accept_valid     (accept_valid),
-    .accept_tag       (accept_tag),
-    .accept_stream    (accept_stream),
-    .accept_channel   (accept_channel),
-    .accept_reserved  (accept_reserved),
-    .accept_atomic    (accept_atomic),
-    .accept_row       (accept_row),
-    .new_valid        (new_valid),
-    .new_tag          (new_tag),
-    .new_line         (new_line),
-    .new_channel      (new_channel),
-    .new_atomic       (new_atomic),
-    .new_take         (new_take),
-    .search_atomic    (search_atomic),
-    .atomic_op        (atomic_op),
-    .atomic_word      (atomic_word),
-    .atomic_operand   (atomic_operand)
+    .clk                 (port_clock),
+    .reset               (reset),
+    .scan_enable         (scan_enable),
+    .chan_flush          (chan_flush),
+    .host_req_valid      (host_req_valid),
+    .host_req_ready      (host_req_ready),
+    .host_req_opcode     (host_req_opcode),
+    .host_req_addr       (host_req_addr),
+    .host_req_tag        (host_req_tag),
+    .host_req_stream     (host_req_stream),
+    .host_req_operand    (host_req_operand),
+    .pool_valid          (pool_valid),
+    .pool_tag            (pool_tag),
+    .pool_group          (pool_group),
+    .pool_member         (pool_member),
+    .pool_take           (pool_take),
+    .accept_valid        (accept_valid),
+    .accept_tag          (accept_tag),
+    .accept_stream       (accept_stream),
+    .accept_channel      (accept_channel),
+    .accept_group        (accept_group),
+    .accept_single_group (accept_single_group),
+    .accept_error_group  (accept_error_group),
+    .accept_held_group   (accept_held_group),
+    .accept_member       (accept_member),
+    .offer_channel       (offer_channel),
+    .accept_row          (accept_row),
+    .new_valid           (new_valid),
+    .new_tag             (new_tag),
+    .new_line            (new_line),
+    .new_channel         (new_channel),
+    .new_atomic          (new_atomic),
+    .new_take            (new_take),
+    .search_atomic       (search_atomic),
+    .atomic_op           (atomic_op),
+    .atomic_word         (atomic_word),
+    .atomic_operand      (atomic_operand)
   );
 
   rob_tag_pool u_tag_pool (
     .clk          (port_clock),
     .reset        (reset),
+    .scan_enable  (scan_enable),
     .tag_free     (tag_free),
-    .accept_valid (accept_valid),
-    .accept_tag   (accept_tag),
     .take         (pool_take),
     .pool_valid   (pool_valid),
-    .pool_tag     (pool_tag)
+    .pool_tag     (pool_tag),
+    .pool_group   (pool_group),
+    .pool_member  (pool_member),
+    .offer_group  (offer_group),
+    .offer_member (offer_member)
   );
 
   rob_tag_state u_tag_state (
-    .clk             (port_clock),
-    .reset           (reset),
-    .chan_flush      (chan_flush),
-    .accept_valid    (accept_valid),
-    .accept_tag      (accept_tag),
-    .accept_channel  (accept_channel),
-    .accept_reserved (accept_reserved),
-    .accept_atomic   (accept_atomic),
-    .line_done_valid (line_done_valid),
-    .line_done_tag   (line_done_tag),
-    .free_valid      (free_valid),
-    .free_tag        (free_tag),
-    .ret_path_empty  (ret_path_empty),
-    .wack_valid      (wack_valid_q),
-    .wack_entry      (wack_entry_q),
-    .ret_idle        (ret_idle_q),
-    .tag_complete    (tag_complete),
-    .tag_error       (tag_error),
-    .tag_single      (tag_single),
-    .tag_free        (tag_free),
-    .tag_redispatch  (tag_redispatch),
-    .release_mask    (release_mask),
-    .new_valid       (new_valid),
-    .new_tag         (new_tag),
-    .new_line        (new_line),
-    .new_channel     (new_channel),
-    .new_atomic      (new_atomic),
-    .new_take        (new_take),
-    .again_valid     (again_valid),
-    .again_tag       (again_tag),
-    .again_line      (again_line),
-    .again_channel   (again_channel),
-    .again_take      (again_take),
-    .pick_valid      (pick_valid),
-    .pick_tag        (pick_tag),
-    .search_line     (search_line),
-    .search_match    (search_match),
-    .search_atomic   (search_atomic),
-    .command_room    (command_room),
-    .write_command   (write_command),
-    .operand_busy    (operand_busy),
-    .command_valid   (command_valid),
-    .command_channel (command_channel),
-    .command_atomic  (command_atomic),
-    .command_line    (command_line),
-    .command_tag     (command_tag)
+    .clk                 (port_clock),
+    .reset               (reset),
+    .scan_enable         (scan_enable),
+    .chan_flush          (chan_flush),
+    .tag_flush           (tag_flush),
+    .accept_valid        (accept_valid),
+    .accept_tag          (accept_tag),
+    .accept_group        (accept_group),
+    .accept_single_group (accept_single_group),
+    .accept_error_group  (accept_error_group),
+    .accept_held_group   (accept_held_group),
+    .accept_member       (accept_member),
+    .accept_channel      (accept_channel),
+    .offer_group         (offer_group),
+    .offer_member        (offer_member),
+    .offer_channel       (offer_channel),
+    .line_done_valid     (line_done_valid),
+    .line_done_tag       (line_done_tag),
+    .free_valid          (free_valid),
+    .free_tag            (free_tag),
+    .ret_path_empty      (ret_path_empty),
+    .wack_valid          (wack_valid_q),
+    .wack_entry          (wack_entry_q),
+    .ret_idle            (ret_idle_q),
+    .tag_complete        (tag_complete),
+    .tag_error           (tag_error),
+    .tag_single          (tag_single),
+    .tag_free            (tag_free),
+    .tag_redispatch      (tag_redispatch),
+    .release_mask        (release_mask),
+    .stage_flush         (stage_flush),
+    .pick_failed         (pick_failed),
+    .new_valid           (new_valid),
+    .new_tag             (new_tag),
+    .new_line            (new_line),
+    .new_channel         (new_channel),
+    .new_atomic          (new_atomic),
+    .new_take            (new_take),
+    .again_valid         (again_valid),
+    .again_pending       (again_pending),
+    .again_source        (again_source),
+    .again_tag           (again_tag),
+    .again_line          (again_line),
+    .again_channel       (again_channel),
+    .again_take          (again_take),
+    .pick_valid          (pick_valid),
+    .pick_tag            (pick_tag),
+    .pick_group          (pick_group),
+    .pick_member         (pick_member),
+    .search_line         (search_line),
+    .search_match        (search_match),
+    .search_atomic       (search_atomic),
+    .command_room        (command_room),
+    .write_claim         (write_claim),
+    .operand_busy        (operand_busy),
+    .command_valid       (command_valid),
+    .command_channel     (command_channel),
+    .command_atomic      (command_atomic),
+    .command_line        (command_line),
+    .command_tag         (command_tag)
   );
 
   rob_tracker u_tracker (
@@ -450,6 +514,8 @@ module rob_top (
     .beat_channel  (beat_channel),
     .beat_data     (beat_data),
     .write_command (write_command),
+    .write_claim   (write_claim),
+    .write_route   (write_route),
     .write_line    (write_line),
     .write_entry   (write_entry),
     .dropped_gray  (dropped_gray)
@@ -460,6 +526,7 @@ module rob_top (
     .reset           (reset),
     .scan_enable     (scan_enable),
     .chan_flush      (chan_flush),
+    .stage_flush     (stage_flush),
     .command_valid   (command_valid),
     .command_channel (command_channel),
     .command_atomic  (command_atomic),
@@ -474,6 +541,8 @@ module rob_top (
     .beat_channel    (beat_channel),
     .beat_data       (beat_data),
     .write_command   (write_command),
+    .write_claim     (write_claim),
+    .write_route     (write_route),
     .write_line      (write_line),
     .write_entry     (write_entry),
     .beat_room       (beat_room),
@@ -489,14 +558,18 @@ module rob_top (
     .wdata_valid     (top_wdata_valid),
     .wdata_data      (top_wdata_data),
     .tag_redispatch  (tag_redispatch),
-    .tag_complete    (tag_complete),
+    .pick_failed     (pick_failed),
     .pick_valid      (pick_valid),
     .pick_tag        (pick_tag),
+    .pick_group      (pick_group),
+    .pick_member     (pick_member),
     .tt_cpl_read     (tt_cpl_read),
     .tt_read         (tt_read),
     .tt_read_addr    (tt_read_addr),
     .tt_rdata        (tt_rdata),
     .again_valid     (again_valid),
+    .again_pending   (again_pending),
+    .again_source    (again_source),
     .again_tag       (again_tag),
     .again_line      (again_line),
     .again_channel   (again_channel),

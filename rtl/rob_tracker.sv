@@ -25,6 +25,8 @@ module rob_tracker (
   output logic [1:0]   beat_channel,
   output logic [127:0] beat_data,
   output logic [3:0]   write_command,
+  output logic [3:0]   write_claim,
+  output logic [3:0]   write_route,
   output logic [39:0]  write_line,
   output logic [3:0]   write_entry,
 
@@ -32,7 +34,11 @@ module rob_tracker (
   output logic [7:0]   dropped_gray
 );
 
-  localparam int PathDepth = 4;
+  // Size the writeback path
+  // Three beats keep the port at one beat per cycle: the ready register lets two
+  // more beats in after the path reports it full, while one beat leaves for the
+  // queues in every cycle.
+  localparam int PathDepth = 3;
 
   typedef struct packed {
     logic [127:0] data;
@@ -54,12 +60,16 @@ module rob_tracker (
   logic [39:0]       port_line;
   logic [127:0]      port_data;
   logic              port_last;
+  logic [1:0][1:0]   wb_fold;
+  logic [1:0][1:0]   port_fold;
   logic              ready_q;
+  logic              path_room;
   logic [1:0]        beat_index;
   logic [1:0]        next_index;
   logic              first;
   logic [1:0]        port_channel;
   logic              drop;
+  logic [3:0]        drop_select;
   logic              allocate;
   logic [1:0]        current_channel;
   logic [3:0]        current_entry;
@@ -70,28 +80,58 @@ module rob_tracker (
   beat_t             path_in;
   logic [PathDepth-1:0] path_drop;
   logic [1:0]        path_head;
+  logic [3:0][PathDepth-1:0] data_head;
   logic [1:0]        path_tail;
   logic [2:0]        path_count;
-  logic [2:0]        path_count_next;
   logic              path_push;
   beat_t             head;
+  logic [1:0]        head_channel;
+  logic [3:0]        head_lane;
+  logic [3:0]        head_entry;
+  logic              head_last;
+  logic              head_flushed;
+  logic              head_clk;
+  logic [15:0]       head_select;
+  logic              next_valid;
+  logic              next_last;
+  logic [1:0]        next_channel;
+  logic [1:0]        path_second;
+  logic [1:0]        second_channel;
+  logic [3:0]        second_entry;
+  logic              second_last;
   logic              head_drop;
   logic              head_send;
   logic              path_pop;
 
   // Dropped writeback count
+  logic [16:0]       dropped_flags;
   logic [4:0]        dropped_new;
   logic [4:0]        dropped_new_q;
   logic [5:0]        dropped_pending;
   logic [7:0]        dropped_count;
 
-  // Hash the line
+  // Step a path pointer
+  function automatic logic [1:0] advance(input logic [1:0] pointer, input logic step);
+    if (!step) begin
+      return pointer;
+    end
+    return pointer == 2'(PathDepth - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  // Hash the line across the port register
+  // Two halves of the fold are taken from the input and registered beside the
+  // line, because the allocation, drop and ready decisions behind the register
+  // have no time for the whole fold.
   always_comb begin
-    port_channel = '0;
-    for (int i = 0; i < 20; i++) begin
-      port_channel = port_channel ^ port_line[2 * i +: 2];
+    for (int f = 0; f < 2; f++) begin
+      wb_fold[f] = '0;
+      for (int i = 0; i < 10; i++) begin
+        wb_fold[f] = wb_fold[f] ^ wb_line[20 * f + 2 * i +: 2];
+      end
     end
   end
+
+  assign port_channel = port_fold[0] ^ port_fold[1];
 
   // Search every valid entry
   always_comb begin
@@ -123,16 +163,18 @@ module rob_tracker (
   end
 
   always_ff @(posedge clk) begin
-    port_line <= wb_line;
-    port_data <= wb_data;
-    port_last <= wb_last;
+    port_line    <= wb_line;
+    port_fold    <= wb_fold;
+    port_data    <= wb_data;
+    port_last    <= wb_last;
   end
 
   // Allocate or drop at the first beat
-  assign first     = beat_index == 2'd0;
-  assign drop      = first ? chan_flush[port_channel] : (current_drop || chan_flush[current_channel]);
-  assign allocate  = port_valid && first && !drop;
-  assign path_push = port_valid && !drop;
+  assign first       = beat_index == 2'd0;
+  assign drop_select = first ? 4'd1 << port_channel : 4'd1 << current_channel;
+  assign drop        = |(chan_flush & drop_select) || (!first && current_drop);
+  assign allocate    = port_valid && first && !drop;
+  assign path_push   = port_valid && !drop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -191,44 +233,160 @@ module rob_tracker (
   // that a read accepted in the same cycle finds it. Ready therefore asks for a
   // free entry whenever one of the next two beats can be a first beat.
   assign next_index      = beat_index + 2'(port_valid);
-  assign path_count_next = path_count + 3'(path_push) - 3'(path_pop);
+
+  // The room test is taken for each push and pop case from registers, and the late
+  // push and pop only select among them.
+  always_comb begin
+    if (path_push && !path_pop) begin
+      path_room = 4'(path_count) + 4'(ready_q) + 4'd2 <= 4'(PathDepth);
+    end else if (path_pop && !path_push) begin
+      path_room = 4'(path_count) + 4'(ready_q) <= 4'(PathDepth);
+    end else begin
+      path_room = 4'(path_count) + 4'(ready_q) + 4'd1 <= 4'(PathDepth);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (next_index == 2'd1 || next_index == 2'd2 || any_free)
-              && 4'(path_count_next) + 4'(ready_q) + 4'd1 <= 4'(PathDepth);
+      ready_q <= (next_index == 2'd1 || next_index == 2'd2 || any_free) && path_room;
     end
   end
 
   // Move beats to the queues
   assign head      = path_q[path_head];
-  assign head_drop = path_drop[path_head] || chan_flush[head.channel];
-  assign head_send = path_count != 3'd0 && !head_drop && beat_room[head.channel]
-                  && (!head.last || command_room[head.channel]);
+  assign head_drop = head_flushed;
+  assign head_send = path_count != 3'd0 && !head_drop
+                  && |(head_lane & beat_room & (command_room | {4{!head_last}}));
   assign path_pop  = path_count != 3'd0 && (head_drop || head_send);
 
   assign beat_valid   = head_send;
-  assign beat_channel = head.channel;
-  assign beat_data    = head.data;
-  assign write_line   = entry_line[head.entry];
-  assign write_entry  = head.entry;
+  assign beat_channel = head_channel;
+  // Select the data with one-hot copies of the head pointer
+  // Each copy drives the selection of a quarter of the beat, because one pointer
+  // would drive all 128 bits.
+  always_comb begin
+    beat_data = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < PathDepth; i++) begin
+        beat_data[32 * q +: 32] = beat_data[32 * q +: 32] | (path_q[i].data[32 * q +: 32] & {32{data_head[q][i]}});
+      end
+    end
+  end
+  always_comb begin
+    write_line = '0;
+    for (int e = 0; e < 16; e++) begin
+      write_line = write_line | (entry_line[e] & {40{head_select[e]}});
+    end
+  end
+  assign write_entry  = head_entry;
 
   always_comb begin
     write_command = '0;
-    write_command[head.channel] = head_send && head.last;
+    write_command[head_channel] = head_send && head_last;
+  end
+
+  // Claim the command queue
+  // A last beat at the head claims its channel's command queue whether or not it
+  // moves, so that stage S2 can yield from registers alone. The claim is formed
+  // for the next head and registered, once for S2 and once as the select of the
+  // command queue inputs, because each has a wide load. A last beat that is
+  // dropped at the port still claims for one cycle, which only holds S2.
+  always_comb begin
+    if (path_count != 3'd0 && !path_pop) begin
+      next_valid   = 1'b1;
+      next_last    = head_last;
+      next_channel = head_channel;
+    end else if (path_count > 3'd1) begin
+      next_valid   = 1'b1;
+      next_last    = second_last;
+      next_channel = second_channel;
+    end else begin
+      next_valid   = port_valid;
+      next_last    = path_in.last;
+      next_channel = path_in.channel;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      path_head  <= '0;
-      path_tail  <= '0;
-      path_count <= '0;
+      write_claim <= '0;
+      write_route <= '0;
     end else begin
-      path_head  <= path_head + 2'(path_pop);
-      path_tail  <= path_tail + 2'(path_push);
-      path_count <= path_count_next;
+      write_claim <= '0;
+      write_route <= '0;
+      write_claim[next_channel] <= next_valid && next_last;
+      write_route[next_channel] <= next_valid && next_last;
+    end
+  end
+
+  // Keep the head's routing fields in registers
+  // They copy the head entry's fields and drop flag, and are loaded from
+  // the second entry or the incoming beat when the head moves, so that the queue
+  // decisions start at registers and not at the wide head multiplexer. A beat of
+  // a channel whose flush starts in this cycle may still move, because the
+  // channel's queues clear in the same cycle.
+  assign second_channel = path_q[path_second].channel;
+  assign second_entry   = path_q[path_second].entry;
+  assign second_last    = path_q[path_second].last;
+
+  rob_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (path_count == 3'd0 || path_pop),
+    .test_enable (scan_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (path_count > 3'd1) begin
+      head_channel <= second_channel;
+      head_lane    <= 4'd1 << second_channel;
+      head_entry   <= second_entry;
+      head_select  <= 16'd1 << second_entry;
+      head_last    <= second_last;
+    end else begin
+      head_channel <= path_in.channel;
+      head_lane    <= 4'd1 << path_in.channel;
+      head_entry   <= path_in.entry;
+      head_select  <= 16'd1 << path_in.entry;
+      head_last    <= path_in.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (path_count != 3'd0 && !path_pop) begin
+      head_flushed <= head_flushed || chan_flush[head_channel];
+    end else if (path_count > 3'd1) begin
+      head_flushed <= path_drop[path_second] || chan_flush[second_channel];
+    end else begin
+      head_flushed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      path_head   <= '0;
+      for (int q = 0; q < 4; q++) begin
+        data_head[q] <= PathDepth'(1);
+      end
+      path_second <= 2'd1;
+      path_tail   <= '0;
+      path_count  <= '0;
+    end else begin
+      path_head   <= advance(path_head, path_pop);
+      if (path_pop) begin
+        for (int q = 0; q < 4; q++) begin
+          data_head[q] <= {data_head[q][PathDepth-2:0], data_head[q][PathDepth-1]};
+        end
+      end
+      path_second <= advance(path_second, path_pop);
+      path_tail   <= advance(path_tail, path_push);
+      if (path_push && !path_pop) begin
+        path_count <= path_count + 3'd1;
+      end else if (path_pop && !path_push) begin
+        path_count <= path_count - 3'd1;
+      end
     end
   end
 
@@ -268,22 +426,25 @@ module rob_tracker (
   end
 
   // Count dropped writebacks
-  // The count moves one step per cycle at most, so the Gray code that clk_ring
-  // samples changes in one bit at a time.
+  // The drops of a cycle are kept as flags and summed over two cycles. The count
+  // moves one step per cycle at most, so the Gray code that clk_ring samples
+  // changes in one bit at a time.
   always_comb begin
-    dropped_new = 5'(port_valid && first && drop);
-    for (int e = 0; e < 16; e++) begin
-      dropped_new = dropped_new + 5'(flushed[e] && !release_mask[e]);
+    dropped_new = '0;
+    for (int e = 0; e < 17; e++) begin
+      dropped_new = dropped_new + 5'(dropped_flags[e]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      dropped_flags   <= '0;
       dropped_new_q   <= '0;
       dropped_pending <= '0;
       dropped_count   <= '0;
       dropped_gray    <= '0;
     end else begin
+      dropped_flags   <= {port_valid && first && drop, flushed & ~release_mask};
       dropped_new_q   <= dropped_new;
       dropped_pending <= dropped_pending + 6'(dropped_new_q) - 6'(dropped_pending != '0);
       dropped_count   <= dropped_count + 8'(dropped_pending != '0);
@@ -301,6 +462,18 @@ module rob_tracker (
         assert (port_last == (beat_index == 2'd3));
       end
       assert (!(path_push && !path_pop && path_count == 3'(PathDepth)));
+      assert ((write_command & ~write_claim) == '0);
+      assert ((write_claim & (write_claim - 4'd1)) == '0);
+      if (path_count != 3'd0 && head_last) begin
+        assert (write_claim == 4'd1 << head_channel);
+      end
+      if (path_count != 3'd0) begin
+        assert (head_channel == head.channel && head_entry == head.entry && head_last == head.last);
+        assert (head_flushed == path_drop[path_head]);
+        assert (beat_data == head.data);
+        assert (head_select == 16'd1 << head_entry);
+        assert (head_lane == 4'd1 << head_channel);
+      end
       assert (6'(dropped_new_q) + dropped_pending < 6'd63);
     end
   end
