@@ -488,7 +488,44 @@ Sizes
 
 The requirements estimate 24,000 placed cells per partition and 15,500 at the
 top. Placed cells run 15 to 20% above synthesized cells once the clock tree,
-repair and hold buffers are in. ``CROSSING_DEPTH`` is set from the first
-synthesis so that placed cells per partition come nearest 24,000; the top's
-planned size is corrected here if the first synthesis leaves it off. The
-figures are recorded in ``runs/``.
+repair and hold buffers are in. ``CROSSING_DEPTH`` was set from the first
+synthesis so that placed cells per partition come nearest 24,000 (run r01 in
+``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flops
+     - Placed cells (before the clock tree)
+     - Planned placed cells
+   * - rob_channel at ``CROSSING_DEPTH`` 10
+     - 19,744
+     - 8,343
+     - 22,266
+     - 24,000
+   * - rob_top, partitions excluded
+     - 55,294
+     - 18,144
+     - 70,183
+     - 78,000 (corrected from 15,500)
+
+The top's planned size is corrected to 78,000 placed cells (70,183 before the clock tree, plus about 10% for the tree and hold buffers), because the
+first synthesis showed that the estimate of 15,500 left out most of the
+storage the plan itself calls for: 4,096 flops of return buffers (four
+half-lines for each partition, see case C1 of the review), about 1,800 flops
+of per-tag state and 900 of stream links, the read-ahead and bank port
+registers (about 2,100), and the command and write-beat queues with their
+boundary registers toward the partitions (about 4,000). Nothing was padded
+or cut to move the count. The sign-off's size check, whose locked ceiling
+(31,000) follows the old estimate, stays open.
+
+The main margins are these. The partition's core is sized from its
+synthesized area so that it lands at 58% after scan swap, taps and repair,
+which add about 21% to the cell area. The top's die is 338 x 200 um: four
+partitions of 74.4 um with three 12 um channels take 334 um, and the band
+above them holds the banks, their logic columns and the 25 x 25 um keep-out.
+The partition's ``top_*`` ports get half of the ``clk_port`` period each
+side (470 ps), and its ``mc_*`` ports the top's 560 ps plus 25 ps for the top's
+port buffer and wire (``doc/constraints.rst``).
