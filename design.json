@@ -114,7 +114,8 @@
       "+test=reset_port +seed=7",
       "+test=reset_channel +seed=8",
       "+test=reset_min +seed=9",
-      "+test=parity +seed=10"
+      "+test=parity +seed=10",
+      "+test=protocol +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
@@ -122,7 +123,8 @@
   "model": "tb/rob_ref_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rob_channel"
   ],
   "platform": "asap7",
   "flow": {

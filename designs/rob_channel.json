@@ -87,7 +87,8 @@
       "+test=reset_port +seed=7",
       "+test=reset_channel +seed=8",
       "+test=reset_min +seed=9",
-      "+test=parity +seed=10"
+      "+test=parity +seed=10",
+      "+test=protocol +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

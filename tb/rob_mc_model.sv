@@ -25,8 +25,11 @@ package rob_mc_pkg;
     int         version = 0;
     int         word_writes[8] = '{default: 0};
     longint     ready_ps = NEVER;
+    longint     issued_ps = 0;
     bit         pre_reset = 0;
     bit         near_reset = 0;
+    bit         reset_started = 0;
+    bit         reset_finish = 0;
     wb_rec      writeback = null;
   endclass
 
@@ -91,6 +94,9 @@ package rob_mc_pkg;
     // statistics
     int         reads_done = 0;
     int         writes_done = 0;
+    int         line_reads = 0;
+    int         atomic_writes_after_reset = 0;
+    mc_command  atomic_log[$];
 
     function new(int channel_index, rob_model shared_model);
       channel = channel_index;
@@ -155,6 +161,9 @@ package rob_mc_pkg;
       drain_window_end_ps = time_ps + 4 * MC_PERIOD_PS;
       foreach (outstanding[id])
         outstanding[id].pre_reset = 1;
+      for (int s = 0; s < 4; s++)
+        if (slot_read[s] != null)
+          slot_read[s].reset_started = 1;
       foreach (recent_answer_ps[i])
         if (recent_answer_ps[i] + 8 * MC_PERIOD_PS >= time_ps)
           dropped_high++;
@@ -169,11 +178,14 @@ package rob_mc_pkg;
       if (recent_answer_ps.size() > 16)
         void'(recent_answer_ps.pop_front());
       // Answers to commands issued after the pin fell but before the
-      // partition could see it may or may not be counted.
+      // partition could see it may or may not be counted, and so may the
+      // acknowledge of an atomic that finishes after the reset.
       if (c.pre_reset) begin
         dropped_high++;
         if (now >= drain_window_end_ps && !c.near_reset)
           dropped_low++;
+      end else if (c.reset_finish) begin
+        dropped_high++;
       end
     endfunction
 
@@ -205,6 +217,7 @@ package rob_mc_pkg;
       c.write = write;
       c.line = line;
       c.id = id;
+      c.issued_ps = now;
       if (!write && id[7] == 1'b0)
         c.kind = CMD_LINE_READ;
       else if (!write && id[7:2] == 6'b110000)
@@ -221,7 +234,13 @@ package rob_mc_pkg;
         fail($sformatf("command for line %h, which hashes to channel %0d", line, channel_of(line)));
       if (outstanding.exists(id))
         fail($sformatf("command id %h issued again before its answer", id));
-      if (now < drain_window_end_ps) begin
+      // An atomic whose read the channel issued before the port reset still
+      // writes its result, during the reset or the drain.
+      if (c.kind == CMD_ATOMIC_WRITE && slot_read[id[1:0]] != null && slot_read[id[1:0]].line == line &&
+          (slot_read[id[1:0]].pre_reset || slot_read[id[1:0]].reset_started)) begin
+        c.reset_finish = 1;
+        atomic_writes_after_reset++;
+      end else if (now < drain_window_end_ps) begin
         c.pre_reset = 1;
         c.near_reset = 1;
       end else begin
@@ -243,13 +262,19 @@ package rob_mc_pkg;
       pending.push_back(c);
       if (write)
         write_wait.push_back(c);
-      if (c.kind == CMD_LINE_READ)
+      if (c.kind == CMD_LINE_READ) begin
+        line_reads++;
         void'(model.read_issued(channel, int'(id[6:0]), line, c.pre_reset));
-      if (c.kind == CMD_ATOMIC_READ)
+      end
+      if (c.kind == CMD_ATOMIC_READ) begin
         atomic_reads++;
-      if (c.kind == CMD_ATOMIC_READ || c.kind == CMD_ATOMIC_WRITE)
+        slot_read[id[1:0]] = null;
+      end
+      if (c.kind == CMD_ATOMIC_READ || c.kind == CMD_ATOMIC_WRITE) begin
+        atomic_log.push_back(c);
         slot_log[id[1:0]] = $sformatf("%s | %s line %h issued %0d ps", slot_log[id[1:0]],
                                       write ? "write" : "read", line, now);
+      end
     endfunction
 
     function string slot_text(bit [7:0] id);
@@ -283,7 +308,7 @@ package rob_mc_pkg;
         note_answer(c, now);
         outstanding.delete(c.id);
         writes_done++;
-        if (c.kind == CMD_ATOMIC_WRITE && !c.pre_reset)
+        if (c.kind == CMD_ATOMIC_WRITE && !c.pre_reset && !c.reset_finish)
           atomic_acked++;
         if (c.writeback != null)
           model.writeback_acked(c.writeback, now);

@@ -27,10 +27,12 @@ package rob_ref_pkg;
 
   localparam longint MC_PERIOD_PS = 1250;
 
-  // Requests accepted up to this many clk_port edges after a channel reset
-  // pin rises may still fail. The interface lets a reset stay in effect for
-  // 16 clk_mc cycles after its pin rises, and the rest is synchronizer margin.
-  localparam longint CHANNEL_RESET_TAIL = 26;
+  // Requests to a channel accepted up to this many clk_port cycles after its
+  // reset pin rises may still fail, and later ones must not.
+  localparam longint CHANNEL_RESET_TAIL = 12;
+
+  // Requests that may wait for a tag in the two input registers
+  localparam int INPUT_REGISTERS = 2;
 
   // Port reset assertion reaches the top within three clk_port edges
   localparam longint PORT_RESET_SYNC = 4;
@@ -101,7 +103,7 @@ package rob_ref_pkg;
     return (time_ps - ring_offset_ps) / RING_PERIOD_PS;
   endfunction
 
-  // Address and data helpers
+  // Address and data functions
 
   function automatic int channel_of(line_t line);
     bit [1:0] fold;
@@ -201,6 +203,8 @@ package rob_ref_pkg;
     int         low_version;
     bit         claimed;
     bit         write_optional;
+    int         tag_need;
+    int         flush_reset = -1;
 
     function string describe();
       return $sformatf("request %0d (%s line %h word %0d tag %h stream %0d channel %0d accepted at edge %0d)",
@@ -248,11 +252,16 @@ package rob_ref_pkg;
     int         next_seq;
     int         next_wb_seq;
     int         outstanding;
+    longint     finish_edge = -1;
+    int         finished_at_edge;
     int         open_writebacks;
 
     bit         channel_in_reset[4];
     longint     channel_fall_edge[4];
-    longint     channel_rise_edge[4] = '{-1000, -1000, -1000, -1000};
+    longint     channel_rise_ps[4] = '{-1000000, -1000000, -1000000, -1000000};
+    int         channel_resets[4];
+    longint     flush_end_ps[4][int];
+    longint     finish_log[$];
 
     // expected register values
     int         errors_taken;
@@ -292,7 +301,7 @@ package rob_ref_pkg;
     function err_mode_t window_mode(int channel, longint port_edge);
       if (channel_in_reset[channel])
         return (port_edge <= channel_fall_edge[channel] + PORT_RESET_SYNC) ? ERR_MAY : ERR_MUST;
-      if (port_edge <= channel_rise_edge[channel] + CHANNEL_RESET_TAIL)
+      if (port_edge_time(port_edge) <= channel_rise_ps[channel] + CHANNEL_RESET_TAIL * port_period_ps)
         return ERR_MAY;
       return ERR_NEVER;
     endfunction
@@ -314,19 +323,14 @@ package rob_ref_pkg;
     function request_rec accept_request(int opcode, bit [45:0] addr, bit [15:0] tag, int stream,
                                         bit [63:0] operand, bit [63:0] swap, longint port_edge);
       request_rec r;
-      int in_use;
-      // A read whose data has not come back from its channel still holds its
-      // tag, because the data returns addressed by it, and so does an atomic
-      // in progress. Requests that may fail are left out.
-      in_use = 0;
-      for (int s = 0; s < 8; s++)
-        foreach (streams[s][i])
-          if (streams[s][i].err_mode == ERR_NEVER &&
-              (is_atomic(streams[s][i].opcode) || (streams[s][i].opcode == OP_READ && !streams[s][i].answered)))
-            in_use++;
-      if (in_use >= 128)
-        bench_fail($sformatf("request %0d (%s) accepted at edge %0d while %0d requests whose data had not returned held all 128 internal tags",
-                             next_seq, opcode_name(opcode), port_edge, in_use));
+      int held;
+      // Every outstanding request holds a tag until its last beat is taken, or
+      // waits for one in an input register. A beat taken at this edge frees
+      // its tag only after the edge.
+      held = outstanding + ((finish_edge == port_edge) ? finished_at_edge : 0);
+      if (held >= 128 + INPUT_REGISTERS)
+        bench_fail($sformatf("request %0d (%s) accepted at edge %0d with %0d requests outstanding, while 128 held every internal tag and %0d filled the input registers",
+                             next_seq, opcode_name(opcode), port_edge, held, INPUT_REGISTERS));
       r = new;
       r.seq = next_seq++;
       r.opcode = opcode;
@@ -339,10 +343,13 @@ package rob_ref_pkg;
       r.channel = channel_of(r.line);
       r.accept_edge = port_edge;
       r.group = group;
+      r.tag_need = (held >= 128) ? held - 127 : 0;
       if (opcode > OP_CAS)
         r.err_mode = ERR_MUST;
       else
         r.err_mode = window_mode(r.channel, port_edge);
+      if (r.tag_need > 0 && r.err_mode != ERR_NEVER && opcode <= OP_CAS)
+        r.flush_reset = channel_resets[r.channel];
       if (r.err_mode != ERR_NEVER)
         r.write_optional = 1;
       r.wb_conflict = line_has_open_wb(r.line, port_edge);
@@ -487,6 +494,8 @@ package rob_ref_pkg;
         bench_fail($sformatf("completion on stream %0d carries tag %h, expected %s", stream, tag, r.describe()));
         return;
       end
+      if (r.beats == 0)
+        r.err_mode = completion_mode(r, port_edge);
       if (error) begin
         if (r.err_mode == ERR_NEVER)
           bench_fail($sformatf("error completion for %s", r.describe()));
@@ -536,9 +545,34 @@ package rob_ref_pkg;
       finish_request(r, port_edge);
     endfunction
 
+    // A request still waiting for a tag in the input registers when its
+    // channel's flush ends is issued normally. It is surely still waiting if
+    // fewer tags were freed between its acceptance and the latest end of the
+    // flush than it needed; otherwise the time it got its tag is unknown.
+    function err_mode_t completion_mode(request_rec r, longint port_edge);
+      longint last_edge;
+      int     freed;
+      if (r.flush_reset < 0 || !flush_end_ps[r.channel].exists(r.flush_reset))
+        return r.err_mode;
+      last_edge = port_edge_at(flush_end_ps[r.channel][r.flush_reset]);
+      if (port_edge <= last_edge)
+        return r.err_mode;
+      freed = 0;
+      for (int i = finish_log.size() - 1; i >= 0 && finish_log[i] >= r.accept_edge; i--)
+        if (finish_log[i] <= last_edge)
+          freed++;
+      return (freed < r.tag_need) ? ERR_NEVER : ERR_MAY;
+    endfunction
+
     function void finish_request(request_rec r, longint port_edge);
       void'(streams[r.stream].pop_front());
       outstanding--;
+      finish_log.push_back(port_edge);
+      if (finish_edge != port_edge) begin
+        finish_edge = port_edge;
+        finished_at_edge = 0;
+      end
+      finished_at_edge++;
       if (r.itag >= 0 && itag_map[r.channel].exists(r.itag) && itag_map[r.channel][r.itag] == r)
         itag_map[r.channel].delete(r.itag);
       if (streams[r.stream].size() > 0)
@@ -559,7 +593,7 @@ package rob_ref_pkg;
           if (r.channel != channel || r.opcode != OP_READ || r.line != line)
             continue;
           same_line++;
-          if (r.itag >= 0 || r.err_mode == ERR_MUST)
+          if (r.itag >= 0 || (r.err_mode == ERR_MUST && r.flush_reset < 0))
             continue;
           if (best == null || r.seq < best.seq)
             best = r;
@@ -694,6 +728,7 @@ package rob_ref_pkg;
       port_edge = port_edge_at(time_ps);
       channel_in_reset[channel] = 1;
       channel_fall_edge[channel] = port_edge;
+      channel_resets[channel]++;
       for (int s = 0; s < 8; s++)
         foreach (streams[s][i]) begin
           request_rec r;
@@ -708,6 +743,8 @@ package rob_ref_pkg;
                 twins++;
           if (is_atomic(r.opcode))
             r.write_optional = 1;
+          if (r.tag_need > 0 && r.flush_reset < 0)
+            r.flush_reset = channel_resets[channel];
           if (r.opcode == OP_READ && r.answered && r.top_edge < port_edge - 1 && twins == 0)
             continue;
           if (r.opcode == OP_READ && !r.answered && twins == 0)
@@ -736,7 +773,8 @@ package rob_ref_pkg;
 
     function void channel_reset_rise(int channel, longint time_ps);
       channel_in_reset[channel] = 0;
-      channel_rise_edge[channel] = port_edge_at(time_ps) + 1;
+      channel_rise_ps[channel] = time_ps;
+      flush_end_ps[channel][channel_resets[channel]] = time_ps + CHANNEL_RESET_TAIL * port_period_ps;
     endfunction
 
     // Discard whatever is left, PORT_RESET_SYNC edges after the fall

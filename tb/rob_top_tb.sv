@@ -222,6 +222,7 @@ module rob_top_tb;
   bit         cas_second = 1'b0;
   int         host_rate_pct = 100;
   request_rec last_request = null;
+  request_rec recent_requests[$];
 
   // completion ready: random percentage, or bursts of ready and not ready
   int         cpl_ready_pct = 100;
@@ -280,6 +281,9 @@ module rob_top_tb;
   int           ring_packets_checked = 0;
 
   line_t        hot_lines[$];
+
+  // Longest stall sweep
+  localparam int STALL_SWEEP_MAX = 40;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -420,6 +424,9 @@ module rob_top_tb;
         end else begin
           last_request = model.accept_request(host_driven.opcode, host_driven.addr, host_driven.tag,
                                               host_driven.stream, host_driven.operand, host_driven.swap, port_edge);
+          recent_requests.push_back(last_request);
+          if (recent_requests.size() > 64)
+            void'(recent_requests.pop_front());
           if (host_offering) begin
             void'(host_queue.pop_front());
             host_offering = 1'b0;
@@ -899,6 +906,26 @@ module rob_top_tb;
     end
   endtask
 
+  task automatic wait_accepted(int seq, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.next_seq < seq) begin
+      @(posedge clk_port);
+      waited++;
+      if (waited > limit) begin
+        dump_state();
+        bench_fail($sformatf("%s: request %0d not accepted within %0d cycles", what, seq, limit));
+      end
+    end
+  endtask
+
+  function automatic request_rec request_by_seq(int seq);
+    foreach (recent_requests[i])
+      if (recent_requests[i].seq == seq)
+        return recent_requests[i];
+    return null;
+  endfunction
+
   // Controller edge whose beat reaches the top at a given clk_port edge, or -1
   function automatic longint mc_edge_for_arrival(int channel, longint arrival);
     longint first;
@@ -1004,21 +1031,20 @@ module rob_top_tb;
     wait_quiet(2000, "tracker capacity check");
   endtask
 
-  // Every internal tag must be free: 128 reads are taken, the 129th is not
+  // Every internal tag must be free: 128 reads take them all, two more may
+  // wait in the input registers, and the model fails a 131st
   task automatic check_tag_capacity();
+    int issued;
     hold_all(1'b1, 1'b0);
-    for (int i = 0; i < 129; i++)
+    for (int i = 0; i < 131; i++)
       send_read(any_line(), i % 8);
     wait_outstanding(128, 1200, "tag capacity check");
     wait_cycles(60);
-    if (model.outstanding != 128) begin
-      int issued;
-      issued = 0;
-      for (int k = 0; k < 4; k++)
-        issued += controllers[k].outstanding.size();
-      bench_fail($sformatf("a 129th request was accepted at edge %0d while all 128 internal tags were in use (reads at the channels: %0d)",
-                           last_request.accept_edge, issued));
-    end
+    issued = 0;
+    for (int k = 0; k < 4; k++)
+      issued += controllers[k].outstanding.size();
+    bench_note($sformatf("tag capacity: %0d reads accepted with every read held, %0d at the channels",
+                         model.outstanding, issued));
     release_all(now_ps());
     wait_quiet(4000, "tag capacity check");
   endtask
@@ -1270,6 +1296,22 @@ module rob_top_tb;
     send_request(opcode, line, word, $urandom_range(7, 0), operand, swap);
   endtask
 
+  // At most five requests accepted after an atomic held by a writeback wait inside the block
+  function automatic void check_behind_atomic(request_rec atomic, longint release_edge);
+    int    behind;
+    string edges;
+    behind = 0;
+    edges = "";
+    foreach (recent_requests[i])
+      if (recent_requests[i].seq > atomic.seq && recent_requests[i].accept_edge < release_edge) begin
+        behind++;
+        edges = $sformatf("%s %0d", edges, recent_requests[i].accept_edge);
+      end
+    if (behind > 5)
+      bench_fail($sformatf("%0d requests accepted after %s while it waited for a writeback to its line, before edge %0d (at edges%s)",
+                           behind, atomic.describe(), release_edge, edges));
+  endfunction
+
   task automatic test_atomics();
     bit [63:0] values [8];
     traffic_t  mixed;
@@ -1303,7 +1345,6 @@ module rob_top_tb;
       mc_command  write;
       longint     release_edge;
       request_rec atomic;
-      request_rec other;
       channel = i % 4;
       line = random_line(channel);
       data = random_data();
@@ -1312,19 +1353,17 @@ module rob_top_tb;
       if (i % 2 == 0)
         wait_cycles(1);
       send_request(i % 3 == 0 ? OP_CAS : OP_ADD, line, i % 8, i % 8, data[64*(i % 8) +: 64], 64'h5);
-      send_read(any_line(), (i + 1) % 8);
+      for (int j = 0; j < 6; j++)
+        send_read(any_line(), (i + j + 1) % 8);
       wait_write_done(channel, line, write);
       wait_cycles(40);
       release_edge = port_edge_now();
       write.ready_ps = now_ps();
       controllers[channel].hold_acks = 0;
       wait_quiet(800, "R6");
-      // The read behind the atomic may slip in before the stage holds, but not later
       atomic = model.atomics_by_word[{line, 3'(i % 8)}][$];
-      other = last_request;
-      if (other.accept_edge > atomic.accept_edge + 3 && other.accept_edge < release_edge)
-        bench_fail($sformatf("request accepted at edge %0d while the atomic accepted at edge %0d waited for a writeback to its line",
-                             other.accept_edge, atomic.accept_edge));
+      if (model.hist(line).writebacks[$].accept_edge <= atomic.accept_edge)
+        check_behind_atomic(atomic, release_edge);
     end
 
     // Several atomics to one word and to one line
@@ -1707,7 +1746,7 @@ module rob_top_tb;
       send_read(new_line, 2);
       wait_cycles(30);
       if (controllers[channel].find_read(new_line) != null)
-        bench_fail("channel issued a new read start_count the read from start_count the port reset was answered");
+        bench_fail("channel issued a new read before the read from before the port reset was answered");
       if (i % 2 == 0)
         old_read.ready_ps = now_ps();
       else
@@ -2032,6 +2071,322 @@ module rob_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: protocol, the bench cases of the protocol models, on channel 0
+
+  // Parked reads at a channel reset
+  task automatic parked_reads_at_channel_reset();
+    line_t     line;
+    mc_command write;
+    int        first;
+    int        reads_before;
+    int        reads_after;
+    int        errors_before;
+    int        dropped_low;
+    int        dropped_high;
+    bit        parked;
+    bench_note("parked reads at a channel reset");
+    line = random_line(0);
+    controllers[0].hold_acks = 1;
+    send_writeback(line, random_data());
+    wait_write_done(0, line, write);
+    first = model.next_seq;
+    reads_before = controllers[0].line_reads;
+    for (int i = 0; i < 40; i++) begin
+      send_read(line, i % 8);
+      host_queue[$].tag = 16'h4000 + 16'(i);
+    end
+    wait_accepted(first + 40, 400, "parked reads");
+    wait_cycles(30);
+    // Reads sent on with the writeback unacknowledged break no port rule, but
+    // leave nothing parked to test
+    parked = (controllers[0].line_reads == reads_before);
+    if (!parked)
+      bench_note($sformatf("%0d reads reached mc0 before the writeback was acknowledged",
+                           controllers[0].line_reads - reads_before));
+    errors_before = model.completed_errors;
+    dropped_low = model.wb_dropped_low;
+    dropped_high = model.wb_dropped_high;
+    channel_reset(0, 10.0);
+    reads_after = controllers[0].line_reads;
+    controllers[0].hold_acks = 0;
+    wait_quiet(2000, "parked reads at a channel reset");
+    wait_cycles(60);
+    if (controllers[0].line_reads != reads_after)
+      bench_fail($sformatf("%0d line reads reached mc0 after the channel reset with no read outstanding on channel 0",
+                           controllers[0].line_reads - reads_after));
+    if (parked && model.completed_errors - errors_before != 40)
+      bench_fail($sformatf("%0d of 40 parked reads completed with an error after the channel reset",
+                           model.completed_errors - errors_before));
+    if (model.wb_dropped_low - dropped_low != 1 || model.wb_dropped_high - dropped_high != 1)
+      bench_fail("the unacknowledged writeback was not the one writeback dropped by the channel reset");
+    for (int i = 0; i < 8; i++)
+      send_read(line, i);
+    wait_quiet(1000, "reads after parked reads failed");
+    ring_read_counters();
+  endtask
+
+  // Acknowledge while S2 stalls, one point of the sweep
+  task automatic stalled_acknowledge(int count, int delay);
+    line_t     line;
+    mc_command write;
+    int        first;
+    int        waited;
+    line = random_line(0);
+    controllers[0].hold_acks = 1;
+    send_writeback(line, random_data());
+    wait_write_done(0, line, write);
+    controllers[0].cmd_stall = 1;
+    repeat (2)
+      @(posedge clk_mc[0]);
+    first = model.next_seq;
+    for (int i = 0; i < count; i++)
+      send_read(random_line(0), i % 8);
+    send_read(line, (count + delay) % 8);
+    waited = 0;
+    while (model.next_seq <= first + count && waited < count + 40) begin
+      @(posedge clk_port);
+      waited++;
+    end
+    wait_cycles(delay);
+    write.ready_ps = now_ps();
+    wait_cycles(16);
+    controllers[0].cmd_stall = 0;
+    controllers[0].hold_acks = 0;
+    wait_quiet(1500, $sformatf("acknowledge while S2 stalls, %0d reads ahead, delay %0d", count, delay));
+  endtask
+
+  // Acknowledge while S2 stalls
+  task automatic acknowledge_while_stalled();
+    int first;
+    int capacity;
+    int still;
+    int seen;
+    bench_note("acknowledge while S2 stalls: requests taken with mc0_cmd_ready low");
+    controllers[0].cmd_stall = 1;
+    first = model.next_seq;
+    for (int i = 0; i < 160; i++)
+      send_read(random_line(0), i % 8);
+    still = 0;
+    seen = model.next_seq;
+    while (still < 60) begin
+      @(posedge clk_port);
+      still = (model.next_seq == seen) ? still + 1 : 0;
+      seen = model.next_seq;
+    end
+    capacity = model.next_seq - first;
+    controllers[0].cmd_stall = 0;
+    wait_quiet(4000, "requests behind a stalled channel");
+    bench_note($sformatf("host_req_ready stays low after %0d requests", capacity));
+    if (capacity > STALL_SWEEP_MAX) begin
+      bench_note($sformatf("sweep limited to %0d requests ahead", STALL_SWEEP_MAX));
+      capacity = STALL_SWEEP_MAX;
+    end
+    // The last six counts, where the queue fills as the read reaches S2, get
+    // every delay, and each count below gets one.
+    bench_note($sformatf("acknowledge while S2 stalls: 0 to %0d reads ahead", capacity));
+    for (int count = 0; count <= capacity; count++)
+      if (count >= capacity - 5) begin
+        bench_note($sformatf("acknowledge while S2 stalls: %0d reads ahead, delays 0 to 8", count));
+        for (int delay = 0; delay <= 8; delay++)
+          stalled_acknowledge(count, delay);
+      end else begin
+        stalled_acknowledge(count, count % 9);
+      end
+    check_tracker_capacity();
+  endtask
+
+  // Atomic behind two writebacks, acknowledged three cycles apart
+  task automatic atomic_behind_two_writebacks(int round);
+    line_t      line;
+    line_data_t data [2];
+    mc_command  writes [2];
+    int         word;
+    bit [63:0]  operand;
+    int         first;
+    int         atomics_before;
+    longint     release_edge;
+    longint     last_ack_ps;
+    request_rec atomic;
+    line = random_line(0);
+    word = (round * 3 + 1) % 8;
+    operand = {$urandom, $urandom};
+    controllers[0].hold_acks = 1;
+    for (int i = 0; i < 2; i++) begin
+      data[i] = random_data();
+      send_writeback(line, data[i]);
+    end
+    wait_write_done(0, line, writes[0]);
+    writes[1] = null;
+    while (writes[1] == null) begin
+      @(posedge clk_mc[0]);
+      writes[1] = controllers[0].find_ack(line, writes[0]);
+    end
+    first = model.next_seq;
+    atomics_before = controllers[0].atomic_log.size();
+    send_request(OP_ADD, line, word, round % 8, operand);
+    for (int i = 0; i < 6; i++)
+      send_read(random_line(1 + i % 3), (round + i + 1) % 8);
+    wait_accepted(first + 1, 200, "atomic behind two writebacks");
+    wait_cycles(30);
+    if (controllers[0].atomic_log.size() != atomics_before)
+      bench_fail("atomic command reached mc0 while two writebacks to its line were unacknowledged");
+    release_edge = port_edge_now();
+    writes[round % 2].ready_ps = now_ps();
+    writes[1 - round % 2].ready_ps = now_ps() + 3 * MC_PERIOD_PS;
+    controllers[0].hold_acks = 0;
+    wait_quiet(1500, "atomic behind two writebacks");
+    atomic = request_by_seq(first);
+    check_behind_atomic(atomic, release_edge);
+    last_ack_ps = writes[0].writeback.ack_ps;
+    if (writes[1].writeback.ack_ps > last_ack_ps)
+      last_ack_ps = writes[1].writeback.ack_ps;
+    for (int i = atomics_before; i < controllers[0].atomic_log.size(); i++)
+      if (controllers[0].atomic_log[i].kind == CMD_ATOMIC_READ && controllers[0].atomic_log[i].line == line &&
+          controllers[0].atomic_log[i].issued_ps <= last_ack_ps)
+        bench_fail($sformatf("atomic read of line %h reached mc0 at %0d ps, before the second acknowledge at %0d ps",
+                             line, controllers[0].atomic_log[i].issued_ps, last_ack_ps));
+    if (atomic.errored || atomic.old_value != data[1][64*word +: 64])
+      bench_fail($sformatf("%s returned %h, expected the second writeback's word %h", atomic.describe(),
+                           atomic.old_value, data[1][64*word +: 64]));
+    if (controllers[0].read_memory(line)[64*word +: 64] != data[1][64*word +: 64] + operand)
+      bench_fail($sformatf("word %0d of line %h holds %h after the ADD, expected %h", word, line,
+                           controllers[0].read_memory(line)[64*word +: 64], data[1][64*word +: 64] + operand));
+  endtask
+
+  // Atomic held at a channel reset: the flush wins over the hold
+  task automatic atomic_held_at_channel_reset(int round);
+    line_t      line;
+    mc_command  write;
+    int         first;
+    int         atomics_before;
+    int         atomics_after;
+    request_rec atomic;
+    line = random_line(0);
+    controllers[0].hold_acks = 1;
+    send_writeback(line, random_data());
+    wait_write_done(0, line, write);
+    first = model.next_seq;
+    atomics_before = controllers[0].atomic_log.size();
+    send_request(OP_ADD, line, round % 8, 2, edge_operand());
+    for (int i = 0; i < 6; i++)
+      send_read(random_line(1 + i % 3), i);
+    wait_accepted(first + 1, 200, "atomic held at a channel reset");
+    wait_cycles(20 + 5 * round);
+    if (controllers[0].atomic_log.size() != atomics_before)
+      bench_fail("atomic command reached mc0 while a writeback to its line was unacknowledged");
+    channel_reset(0, 10.0 + 0.37 * round);
+    atomics_after = controllers[0].atomic_log.size();
+    controllers[0].hold_acks = 0;
+    wait_quiet(1500, "atomic held at a channel reset");
+    wait_cycles(40);
+    atomic = request_by_seq(first);
+    if (!atomic.errored)
+      bench_fail($sformatf("%s, held by a writeback at the channel reset, completed without an error", atomic.describe()));
+    if (controllers[0].atomic_log.size() != atomics_after)
+      bench_fail($sformatf("atomic command for line %h reached mc0 after the channel reset",
+                           controllers[0].atomic_log[$].line));
+  endtask
+
+  // Requests around a channel reset
+  task automatic requests_around_channel_reset(real length_ns);
+    line_t  line;
+    int     first;
+    int     count;
+    int     failed;
+    real    last_failed;
+    line = random_line(0);
+    first = model.next_seq;
+    count = int'(length_ns * 1000.0) / int'(port_period_ps) + 24;
+    fork
+      channel_reset(0, length_ns);
+      for (int i = 0; i < count; i++) begin
+        send_read(line, i % 8);
+        @(posedge clk_port);
+      end
+    join
+    wait_quiet(2000, "requests around a channel reset");
+    failed = 0;
+    last_failed = -1000.0;
+    foreach (recent_requests[i])
+      if (recent_requests[i].seq >= first && recent_requests[i].errored) begin
+        real after;
+        failed++;
+        after = real'(port_edge_time(recent_requests[i].accept_edge) - model.channel_rise_ps[0]) / real'(port_period_ps);
+        if (after > last_failed)
+          last_failed = after;
+      end
+    bench_note($sformatf("%0d of %0d reads failed, the last accepted %0.2f clk_port cycles after rst_mc0_n rose",
+                         failed, model.next_seq - first, last_failed));
+  endtask
+
+  // Atomic at a port reset
+  task automatic atomic_at_port_reset(int round);
+    line_t     line;
+    int        word;
+    bit [63:0] operand;
+    bit [63:0] old_value;
+    mc_command read;
+    int        writes_before;
+    line = random_line(0);
+    word = (round * 5 + 2) % 8;
+    operand = {$urandom, $urandom};
+    old_value = model.current_line(line)[64*word +: 64];
+    controllers[0].hold_reads = 1;
+    send_request(OP_ADD, line, word, 3, operand);
+    wait_read_command(0, line, read);
+    if (read.kind != CMD_ATOMIC_READ)
+      bench_fail($sformatf("ADD to line %h reached mc0 as command id %h", line, read.id));
+    wait_cycles(4);
+    writes_before = controllers[0].atomic_writes_after_reset;
+    fork
+      port_reset(10.0);
+      if (round == 0) begin
+        #(6.0);
+        read.ready_ps = now_ps();
+      end
+    join
+    controllers[0].hold_reads = 0;
+    if (round == 1)
+      read.ready_ps = now_ps();
+    else if (round == 2)
+      read.ready_ps = now_ps() + 40 * MC_PERIOD_PS;
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++)
+      send_read(line, i);
+    wait_quiet(1500, "atomic at a port reset");
+    if (controllers[0].atomic_writes_after_reset != writes_before + 1)
+      bench_fail($sformatf("ADD to line %h, whose read reached mc0 before the port reset, did not write its result",
+                           line));
+    if (controllers[0].read_memory(line)[64*word +: 64] != old_value + operand)
+      bench_fail($sformatf("word %0d of line %h holds %h after an ADD started before a port reset, expected %h",
+                           word, line, controllers[0].read_memory(line)[64*word +: 64], old_value + operand));
+  endtask
+
+  task automatic test_protocol();
+    set_controllers(100, 100, 4, 12, 2, 8, 0);
+    parked_reads_at_channel_reset();
+
+    bench_note("atomic behind two writebacks");
+    for (int round = 0; round < 4; round++)
+      atomic_behind_two_writebacks(round);
+
+    bench_note("atomic held at a channel reset");
+    for (int round = 0; round < 3; round++)
+      atomic_held_at_channel_reset(round);
+
+    bench_note("requests around a channel reset");
+    requests_around_channel_reset(10.0);
+    requests_around_channel_reset(10.47);
+
+    bench_note("atomic at a port reset");
+    for (int round = 0; round < 3; round++)
+      atomic_at_port_reset(round);
+
+    acknowledge_while_stalled();
+    ring_read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   task automatic start_bench();
@@ -2101,6 +2456,7 @@ module rob_top_tb;
       "reset_channel": test_reset_channel();
       "reset_min":     test_reset_min();
       "parity":        test_parity();
+      "protocol":      test_protocol();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
