@@ -313,9 +313,10 @@ Each case runs on channel 0 with a line L whose hash is 0.
      - Send an ADD to L. After its read appears on ``mc0``, hold
        ``rst_port_n`` low for 10 ns and answer the read only after the reset.
        Then send READs to L.
-     - No masked write for that atomic reaches ``mc0``, no command reaches
-       ``mc0`` before the read is answered, the READs complete and the word
-       is unchanged.
+     - The atomic's masked write reaches ``mc0`` once its read is answered
+       (the partition finishes an atomic it has started), its old value is
+       never delivered, no other command reaches ``mc0`` before the read is
+       answered, and the READs complete with the word the atomic wrote.
 
 Checks seen to fail
 -------------------
