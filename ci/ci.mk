@@ -23,10 +23,11 @@ ci-tools:
 	  echo "ci: $$($$tool --version | head -1)"; \
 	done
 
-# The steps run in this order and stop at the first failure.
+# The steps run in this order and stop at the first failure. Mutants are
+# drawn over both levels' RTL, so the top's run covers the partition too.
 ci: ci-tools
 	$(call ci_step,function of rob_top,\
-	  signoff run signoff/rob_top.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/top_function)
+	  signoff run signoff/rob_top.toml --only $(CI_FUNCTION),mutants -j $(CI_CORES) --out $(CI_OUT)/top_function)
 	$(call ci_step,function of rob_channel,\
 	  signoff run signoff/rob_channel.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/channel_function)
 	$(call ci_step,layout of rob_channel through global placement,$(CI_MAKE) layout-ci)
