@@ -3,6 +3,7 @@
 module rob_completion (
   input  logic              clk,
   input  logic              reset,
+  input  logic              checks,
   input  logic              scan_enable,
 
   // Tag state
@@ -797,7 +798,7 @@ module rob_completion (
 
   // Check that a stored half is never overwritten before it is sent
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       for (int h = 0; h < 2; h++) begin
         for (int s = 0; s < 2; s++) begin
           assert (!(half_load[h][s] && half_present[h][s] && !half_release[h][s]));

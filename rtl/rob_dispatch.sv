@@ -10,6 +10,7 @@ module rob_dispatch #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                checks,
   input  logic                scan_enable,
   input  logic [3:0]          chan_flush,
   input  logic [3:0]          stage_flush,
@@ -382,7 +383,7 @@ module rob_dispatch #(
 
   // Check queue levels and credits
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(command_push[k] && !command_room[k] && !command_pop[k]));
         assert (!(beat_push[k] && !beat_room[k] && !beat_pop[k]));

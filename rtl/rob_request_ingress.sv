@@ -3,6 +3,7 @@
 module rob_request_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         checks,
   input  logic         scan_enable,
   input  logic [3:0]   chan_flush,
 
@@ -363,7 +364,7 @@ module rob_request_ingress (
 
   // Check the queue and the pool
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       assert (!(keep0 && keep1 && push));
       assert (slot1_live == (slot_valid[1] && !slot_dead[1]));
       assert (!(new_take && !new_valid));

@@ -3,6 +3,7 @@
 module rob_return_crossbar (
   input  logic              clk,
   input  logic              reset,
+  input  logic              checks,
   input  logic              scan_enable,
 
   // Partition returns
@@ -424,7 +425,7 @@ module rob_return_crossbar (
 
   // Check that no return buffer overflows
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(push[p] && buffer_full[p] && !popped[p]));
       end

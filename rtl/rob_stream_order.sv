@@ -3,6 +3,7 @@
 module rob_stream_order (
   input  logic            clk,
   input  logic            reset,
+  input  logic            checks,
 
   // Tag acceptance
   input  logic            accept_valid,
@@ -221,7 +222,7 @@ module rob_stream_order (
 
   // Check the pops and the lookups
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       if (pop_valid) begin
         assert (head_valid[pop_stream]);
       end

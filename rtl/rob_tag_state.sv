@@ -3,6 +3,7 @@
 module rob_tag_state (
   input  logic              clk,
   input  logic              reset,
+  input  logic              checks,
   input  logic              scan_enable,
   input  logic [3:0]        chan_flush,
   input  logic [3:0][3:0]   tag_flush,
@@ -434,7 +435,7 @@ module rob_tag_state (
 
   // Check the tag updates
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       if (accept_valid) begin
         assert (allocated[accept_tag] && !parked[accept_tag] && !redispatch[accept_tag]);
         assert (channel[accept_tag] == accept_channel);

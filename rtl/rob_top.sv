@@ -133,6 +133,8 @@ module rob_top (
   logic         port_clock;
   logic         ring_clock;
   logic         reset;
+  logic         checks_armed;
+  logic         checks;
   logic [3:0]   chan_flush;
   logic [3:0]   channel_reset;
   logic [3:0][3:0] flush_count;
@@ -353,6 +355,16 @@ module rob_top (
     .reset (ring_reset)
   );
 
+  // Assertion enables
+  // The checks wait for the port reset to be seen after the pin was low,
+  // because every register, this one too, may start at any value. Only
+  // assertions read them, so synthesis keeps none of them.
+  always_ff @(posedge port_clock) begin
+    checks_armed <= rst_port_n && (checks_armed || reset);
+  end
+
+  assign checks = checks_armed && rst_port_n;
+
   // Scan chains of the top are stitched in the layout
   assign scan_out[3:0] = 4'd0;
 
@@ -381,6 +393,7 @@ module rob_top (
   rob_request_ingress u_request_ingress (
     .clk                 (port_clock),
     .reset               (reset),
+    .checks              (checks),
     .scan_enable         (scan_enable),
     .chan_flush          (chan_flush),
     .host_req_valid      (host_req_valid),
@@ -435,6 +448,7 @@ module rob_top (
   rob_tag_state u_tag_state (
     .clk                 (port_clock),
     .reset               (reset),
+    .checks              (checks),
     .scan_enable         (scan_enable),
     .chan_flush          (chan_flush),
     .tag_flush           (tag_flush),
@@ -498,6 +512,7 @@ module rob_top (
   rob_tracker u_tracker (
     .clk           (port_clock),
     .reset         (reset),
+    .checks        (checks),
     .scan_enable   (scan_enable),
     .chan_flush    (chan_flush),
     .wb_valid      (wb_valid),
@@ -524,6 +539,7 @@ module rob_top (
   rob_dispatch u_dispatch (
     .clk             (port_clock),
     .reset           (reset),
+    .checks          (checks),
     .scan_enable     (scan_enable),
     .chan_flush      (chan_flush),
     .stage_flush     (stage_flush),
@@ -591,6 +607,7 @@ module rob_top (
   rob_stream_order u_stream_order (
     .clk           (port_clock),
     .reset         (reset),
+    .checks        (checks),
     .accept_valid  (accept_valid),
     .accept_tag    (accept_tag),
     .accept_stream (accept_stream),
@@ -603,6 +620,7 @@ module rob_top (
   rob_return_crossbar u_return_crossbar (
     .clk             (port_clock),
     .reset           (reset),
+    .checks          (checks),
     .scan_enable     (scan_enable),
     .ret_valid       (top_ret_valid),
     .ret_tag         (top_ret_tag),
@@ -629,6 +647,7 @@ module rob_top (
   rob_completion u_completion (
     .clk             (port_clock),
     .reset           (reset),
+    .checks          (checks),
     .scan_enable     (scan_enable),
     .tag_complete    (tag_complete),
     .tag_error       (tag_error),

@@ -3,6 +3,7 @@
 module rob_tracker (
   input  logic         clk,
   input  logic         reset,
+  input  logic         checks,
   input  logic         scan_enable,
   input  logic [3:0]   chan_flush,
 
@@ -454,7 +455,7 @@ module rob_tracker (
 
   // Check entries and framing
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks && !reset) begin
       if (allocate) begin
         assert (!entry_valid[lowest_free]);
       end
