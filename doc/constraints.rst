@@ -135,7 +135,9 @@ path.
   must match paths, so a direction without a crossing gets none.
 - Scan ports. In ``func`` mode, once the layout has stitched the chains, ``scan_in`` and ``scan_out`` are cut,
   because the chains carry nothing while ``scan_enable`` is 0 and the interface leaves ``scan_out``
-  unspecified outside shift mode.
+  unspecified outside shift mode. These are false paths inside ``clk_port``, and the equivalence check is
+  their proof: it proves the placed partition, with ``scan_enable`` held at 0 and ``scan_out`` left out,
+  equal to the RTL, in which ``scan_in`` is read by nothing (``make equiv-channel``, run in CI).
 
 .. list-table:: Crossings
    :header-rows: 1
