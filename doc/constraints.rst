@@ -137,7 +137,8 @@ path.
   because the chains carry nothing while ``scan_enable`` is 0 and the interface leaves ``scan_out``
   unspecified outside shift mode. These are false paths inside ``clk_port``, and the equivalence check is
   their proof: it proves the placed partition, with ``scan_enable`` held at 0 and ``scan_out`` left out,
-  equal to the RTL, in which ``scan_in`` is read by nothing (``make equiv-channel``, run in CI).
+  equal to the RTL, in which ``scan_in`` is read by nothing (``make equiv-channel``, run in CI). The top's
+  chains are not stitched yet, so its cuts are not active, and its own equivalence run is still to come.
 
 .. list-table:: Crossings
    :header-rows: 1
