@@ -1145,6 +1145,35 @@ module rob_top_tb;
   // ------------------------------------------------------------------
   // Run: hazards
 
+  // Reads parked on every tag
+  // With one writeback open, 128 reads of its line take every tag, and each
+  // read waits on the one tracker entry; only its acknowledge may wake them.
+  task automatic parked_reads_on_every_tag(int channel);
+    line_t     line;
+    mc_command write;
+    int        first;
+    int        reads_before;
+    bench_note($sformatf("reads parked on every tag, channel %0d", channel));
+    line = random_line(channel);
+    controllers[channel].hold_acks = 1;
+    send_writeback(line, random_data());
+    wait_write_done(channel, line, write);
+    first = model.next_seq;
+    reads_before = controllers[channel].line_reads;
+    for (int i = 0; i < 128; i++)
+      send_read(line, i % 8);
+    wait_accepted(first + 128, 1500, "reads parked on every tag");
+    wait_cycles(40);
+    bench_note($sformatf("128 reads accepted, %0d reached mc%0d before the acknowledge",
+                         controllers[channel].line_reads - reads_before, channel));
+    write.ready_ps = now_ps();
+    controllers[channel].hold_acks = 0;
+    wait_quiet(4000, "reads parked on every tag");
+    if (controllers[channel].line_reads - reads_before < 128)
+      bench_fail($sformatf("only %0d of 128 reads of line %h reached mc%0d", controllers[channel].line_reads - reads_before,
+                           line, channel));
+  endtask
+
   task automatic test_hazards();
     traffic_t mixed;
     set_controllers(100, 100, 4, 12, 2, 8, 0);
@@ -1266,6 +1295,10 @@ module rob_top_tb;
       end
       wait_quiet(2000, "full tracker");
     end
+
+    // Reads parked on every tag
+    for (int channel = 0; channel < 4; channel += 3)
+      parked_reads_on_every_tag(channel);
 
     // Random hazards on a few lines
     bench_note("random hazards on hot lines");
@@ -1700,6 +1733,58 @@ module rob_top_tb;
   // ------------------------------------------------------------------
   // Run: reset_port
 
+  // Writebacks behind a burst held across a port reset
+  // The held burst keeps its buffered beats; later writebacks load only after it.
+  task automatic writebacks_behind_held_burst(int channel, int beats);
+    line_t lines [3];
+    controllers[channel].wdata_stall_after = beats;
+    lines[0] = random_line(channel);
+    send_writeback(lines[0], random_data());
+    while (controllers[channel].write_wait.size() == 0 ||
+           controllers[channel].write_wait[0].beats != beats)
+      @(posedge clk_mc[channel]);
+    wait_cycles(3);
+    #(0.23);
+    port_reset(10.0 + 1.5 * beats);
+    for (int i = 1; i < 3; i++) begin
+      lines[i] = random_line(channel);
+      send_writeback(lines[i], random_data());
+    end
+    wait_cycles(40);
+    controllers[channel].wdata_stall_after = -1;
+    wait_quiet(1000, "writebacks behind a burst held across a port reset");
+    for (int i = 0; i < 3; i++)
+      send_read(lines[i], i);
+    wait_quiet(800, "reads after writebacks behind a held burst");
+  endtask
+
+  // Atomic write acknowledged in the drain
+  // DROPPED counts the acknowledge of an atomic write issued before the reset.
+  task automatic atomic_ack_in_drain(int channel, int round);
+    line_t     line;
+    mc_command write;
+    int        low;
+    // Channel reset first, so that DROPPED is known exactly
+    channel_reset(channel, 10.0);
+    wait_cycles(40);
+    line = random_line(channel);
+    controllers[channel].hold_acks = 1;
+    send_request(OP_ADD, line, round % 8, round % 8, edge_operand());
+    wait_write_done(channel, line, write);
+    if (write.kind != CMD_ATOMIC_WRITE)
+      bench_fail($sformatf("ADD to line %h: first write to reach mc%0d was not its atomic write", line, channel));
+    wait_cycles(20);
+    low = controllers[channel].dropped_low;
+    port_reset(10.0 + 0.5 * round);
+    write.ready_ps = now_ps() + longint'(8 + 6 * round) * MC_PERIOD_PS;
+    controllers[channel].hold_acks = 0;
+    wait_quiet(1500, "atomic write acknowledged in the drain");
+    if (controllers[channel].dropped_low != low + 1 || controllers[channel].dropped_high != low + 1)
+      bench_fail($sformatf("channel %0d: DROPPED expected %0d to %0d, not exactly the one acknowledge in the drain (%0d)",
+                           channel, controllers[channel].dropped_low, controllers[channel].dropped_high, low + 1));
+    ring_read_counters();
+  endtask
+
   task automatic test_reset_port();
     traffic_t mixed;
     make_hot_lines(16);
@@ -1782,6 +1867,16 @@ module rob_top_tb;
       send_read(line, beats);
       wait_quiet(800, "write burst across a port reset");
     end
+
+    // Writebacks behind a burst held across a port reset
+    bench_note("writebacks behind a burst held across a port reset");
+    for (int beats = 0; beats < 4; beats++)
+      writebacks_behind_held_burst(3, beats);
+
+    // Atomic write acknowledged in the drain
+    bench_note("atomic write acknowledged in the drain after a port reset");
+    for (int round = 0; round < 3; round++)
+      atomic_ack_in_drain(round == 2 ? 2 : 0, round);
 
     // Port reset with atomics in flight
     bench_note("port reset with atomics in flight");
