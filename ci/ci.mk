@@ -3,6 +3,7 @@
 CI_CORES ?= 8
 CI_OUT := build/ci
 CI_FUNCTION := lock,design,bench
+CI_TOP_FUNCTION := lock,design,bench,mutants
 CI_GPL := $(CHANNEL_RESULTS)/3_3_place_gp
 CI_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
@@ -27,7 +28,7 @@ ci-tools:
 # drawn over both levels' RTL, so the top's run covers the partition too.
 ci: ci-tools
 	$(call ci_step,function of rob_top,\
-	  signoff run signoff/rob_top.toml --only $(CI_FUNCTION),mutants -j $(CI_CORES) --out $(CI_OUT)/top_function)
+	  signoff run signoff/rob_top.toml --only $(CI_TOP_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/top_function)
 	$(call ci_step,function of rob_channel,\
 	  signoff run signoff/rob_channel.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/channel_function)
 	$(call ci_step,layout of rob_channel through global placement,$(CI_MAKE) layout-ci)
