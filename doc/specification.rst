@@ -456,8 +456,8 @@ Physical plan
 -------------
 
 The die is 338 x 200 um, set from the first synthesis. The four partitions
-abut the bottom edge in channel order, each 74.6 x 103.9 um (58%
-utilization at ``CROSSING_DEPTH`` 10, 1.4 times as tall as wide), 12 um
+abut the bottom edge in channel order, each 74.4 x 103.7 um (58%
+utilization at ``CROSSING_DEPTH`` 10, 1.4 times as tall as wide), at most 12 um
 apart, with ``mc_*`` pins on
 their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
 their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
@@ -508,10 +508,10 @@ synthesis so that placed cells per partition come nearest 24,000 (run r01 in
    * - rob_top, partitions excluded
      - 55,294
      - 18,144
-     - 70,183
+     - 69,656
      - 78,000 (corrected from 15,500)
 
-The top's planned size is corrected to 78,000 placed cells (70,183 before the clock tree, plus about 10% for the tree and hold buffers), because the
+The top's planned size is corrected to 78,000 placed cells (69,656 before the clock tree, plus about 10% for the tree and hold buffers), because the
 first synthesis showed that the estimate of 15,500 left out most of the
 storage the plan itself calls for: 4,096 flops of return buffers (four
 half-lines for each partition, see case C1 of the review), about 1,800 flops

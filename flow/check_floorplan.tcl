@@ -343,7 +343,7 @@ if {$level eq "rob_channel"} {
     if {$previous ne ""} {
       set gap [expr {$x0 - $previous}]
       append detail [format ", %.2f um after u_channel%d" $gap [expr {$k - 1}]]
-      set passed [expr {$passed && abs($gap - 12.0) <= 0.5}]
+      set passed [expr {$passed && $gap <= 12.0 + 1e-6 && $gap >= 11.0}]
     }
     result $passed partition_$k $detail
     set previous $x1

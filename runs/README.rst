@@ -65,7 +65,7 @@ with ideal clocks until a clock tree exists.
    * - r03
      - rob_top, 338 um die
      - placement
-     - +25
+     - +25, then +73 with 11.59 um channels
      - 0
      - not measured
      - none routed

@@ -24,7 +24,7 @@ from the mean clock arrival) and ideal clocks, with scan flops swapped in.
      - 18,144
    * - Placed cells (with 1,142 and 4,144 taps)
      - 22,266
-     - 70,183
+     - 70,183 (69,656 in the rerun below)
    * - Outline (um)
      - 74.38 x 103.70
      - 338 x 200
@@ -33,7 +33,7 @@ from the mean clock arrival) and ideal clocks, with scan flops swapped in.
      - 73% (macros included)
    * - clk_port WNS / TNS (ps)
      - +247 / 0
-     - +25 / 0
+     - +25 / 0 (+73 / 0 in the rerun below)
    * - clk_mc WNS (ps)
      - +247
      - +367
@@ -54,10 +54,16 @@ through three rebuffers into a partition's half-line assembly register::
     required (941 - 28 uncertainty - 42 setup)             870.7
     slack                                                  +25.1
 
+The floorplan then still placed the partitions 12.02 um apart, because it
+rounded their pitch up to the 0.432 um grid, against a limit of at most
+12 um. The pitch is now rounded down (11.59 um channels), the floorplan check
+holds the channels to at most 12 um, and the top was placed again from the
+same netlist: 69,656 placed cells, clk_port WNS +73 ps, SLVT 0.7%.
+
 Before the timing work (r01) the top missed by 130 ps in the synthesis
 estimate. The floorplan and scan checks (``make layout-channel-check
 layout-top-check``) passed on both placed designs: keep-out free of cells
-and of M1 to M5 wiring, partitions 12.02 um apart, banks MY/R0/MY/R0, every
+and of M1 to M5 wiring, partitions 11.59 um apart, banks MY/R0/MY/R0, every
 ``mcK_*`` pin under its partition pin, every flop a scan flop.
 
 Not done: clock trees, so skew and insertion delay are unmeasured and the

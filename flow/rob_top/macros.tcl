@@ -84,13 +84,14 @@ proc cut_rows_over {box} {
   }
 }
 
-# Abut the partitions to the bottom edge in channel order, 12 um apart.
-# Their x is kept on 0.432 um, a common multiple of the site and of the
-# M5 pitch, so that their pins stay on the top's tracks.
+# Abut the partitions to the bottom edge in channel order, at most 12 um
+# apart. Their x is kept on 0.432 um, a common multiple of the site and of
+# the M5 pitch, so that their pins stay on the top's tracks; the pitch is
+# rounded down so that the channel never exceeds 12 um.
 set gap 12.0
 set channel0 [find_macro u_channel0]
 lassign [macro_size $channel0] channel_width channel_height
-set pitch [expr {ceil(($channel_width + $gap) / 0.432) * 0.432}]
+set pitch [expr {floor(($channel_width + $gap) / 0.432 + 1e-6) * 0.432}]
 set row_width [expr {3 * $pitch + $channel_width}]
 set left [snap [expr {($die_width - $row_width) / 2}] 0.432]
 set core_right [expr {double([$core xMax]) / $micron}]
