@@ -96,91 +96,11 @@ $(LAYOUT_BUILD)/%.def: $(LAYOUT_BUILD)/%.odb
 $(LAYOUT_BUILD)/%.v: $(LAYOUT_BUILD)/%.odb
 	LAYOUT_DB=$< LAYOUT_VERILOG=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_verilog.tcl
 
-.PHONY: layout-channel-floorplan layout-channel-abstract layout-channel-view layout-channel-gpl layout-channel-place
-.PHONY: layout-channel-report layout-channel-check layout-channel-design-check
-.PHONY: layout-top-floorplan layout-top-gpl layout-top-place layout-top-report layout-top-check
-.PHONY: layout-top-design-check layout-pictures layout-ci
+# Levels
+include $(LAYOUT_FLOW_DIR)/rob_channel/layout.mk
+include $(LAYOUT_FLOW_DIR)/rob_top/layout.mk
 
-# Channel partition
-layout-channel-floorplan: $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_2_yosys.sdc $(CHANNEL_SETTINGS)
-	$(call layout_flow,rob_channel) floorplan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_STAGES:%=$(CHANNEL_RESULTS)/%.def)
-
-layout-channel-abstract: layout-channel-floorplan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_LEF)
-
-$(CHANNEL_LEF): $(CHANNEL_RESULTS)/2_floorplan.odb
-	LAYOUT_DB=$< LAYOUT_LEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/abstract.tcl
-
-# Slow-corner timing view from the placed partition, for the top until the
-# routed views exist. The constraints are read without port drivers, which
-# the view would otherwise count into every arc.
-layout-channel-view: layout-channel-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_LIB)
-
-$(CHANNEL_LIB): $(CHANNEL_RESULTS)/3_5_place_dp.odb
-	SDC_MODE=func SDC_NO_DRIVERS=1 LAYOUT_DB=$< LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
-	  LAYOUT_VIEW=$@ LAYOUT_VIEW_NAME=rob_channel_slow $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/timing_view.tcl
-
-layout-channel-gpl: layout-channel-floorplan
-	$(call layout_flow,rob_channel) $(CHANNEL_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_RESULTS)/3_3_place_gp.def $(CHANNEL_RESULTS)/3_3_place_gp.v
-
-layout-channel-place: layout-channel-gpl
-	$(call layout_flow,rob_channel) place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_PLACE_STAGES:%=$(CHANNEL_RESULTS)/%.def)
-
-# Top level
-layout-top-floorplan: layout-channel-abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SETTINGS)
-	$(call layout_flow,rob_top) floorplan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_STAGES:%=$(TOP_RESULTS)/%.def)
-
-layout-top-gpl: layout-channel-view layout-top-floorplan
-	$(call layout_flow,rob_top) $(TOP_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/3_3_place_gp.def
-
-layout-top-place: layout-top-gpl
-	$(call layout_flow,rob_top) place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LAYOUT_PLACE_STAGES:%=$(TOP_RESULTS)/%.def)
-
-# Floorplan and scan checks
-layout-channel-check:
-	LAYOUT_LEVEL=rob_channel LAYOUT_DEF=$(CHANNEL_CHECK_DEF) LAYOUT_LEFS="$(CHANNEL_LEFS)" \
-	  LAYOUT_CONFIG=$(LAYOUT_FLOW_DIR)/rob_channel/config.mk \
-	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_floorplan.tcl
-
-layout-top-check:
-	LAYOUT_LEVEL=rob_top LAYOUT_DEF=$(TOP_CHECK_DEF) LAYOUT_LEFS="$(TOP_LEFS)" \
-	  LAYOUT_CONFIG=$(LAYOUT_FLOW_DIR)/rob_top/config.mk \
-	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_floorplan.tcl
-
-# Constraint, endpoint, macro and supply checks, in both modes
-CHANNEL_CHECK_DB ?= $(CHANNEL_RESULTS)/3_3_place_gp.odb
-TOP_CHECK_DB ?= $(TOP_RESULTS)/3_3_place_gp.odb
-layout-channel-design-check:
-	for mode in func shift; do \
-	  SDC_MODE=$$mode LAYOUT_DB=$(CHANNEL_CHECK_DB) LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
-	    $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_design.tcl || exit 1; \
-	done
-
-layout-top-design-check:
-	for mode in func shift; do \
-	  SDC_MODE=$$mode LAYOUT_DB=$(TOP_CHECK_DB) LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS="$(TOP_LIBS)" \
-	    $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/check_design.tcl || exit 1; \
-	done
-
-# Placement reports
-layout-channel-report:
-	mkdir -p $(CHANNEL_WORK)/reports
-	SDC_MODE=func LAYOUT_DB=$(CHANNEL_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(CHANNEL_SDC) LAYOUT_LIBS="$(CHANNEL_LIBS)" \
-	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/report_placement.tcl > $(CHANNEL_WORK)/reports/placement.rpt
-	sed -n '/^== Area/,/^== Worst/p' $(CHANNEL_WORK)/reports/placement.rpt
-
-layout-top-report:
-	mkdir -p $(TOP_WORK)/reports
-	SDC_MODE=func LAYOUT_DB=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS="$(TOP_LIBS)" \
-	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/report_placement.tcl > $(TOP_WORK)/reports/placement.rpt
-	sed -n '/^== Area/,/^== Worst/p' $(TOP_WORK)/reports/placement.rpt
+.PHONY: layout-pictures layout-ci
 
 # Pictures of the placed levels
 # The layout tool draws none, so OpenROAD renders the DEF without a window.
