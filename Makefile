@@ -19,6 +19,9 @@ FORCE:
 
 include $(ROOT)/tools/synth.mk
 include $(ROOT)/tools/sim.mk
+-include $(ROOT)/tools/scan_sim.mk
+-include $(ROOT)/tools/reset_sim.mk
 -include $(ROOT)/flow/layout.mk
 -include $(ROOT)/model/model.mk
+-include $(ROOT)/signoff/signoff.mk
 include $(ROOT)/ci/ci.mk
