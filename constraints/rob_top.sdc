@@ -116,8 +116,10 @@ if {$sdc_mode eq "func"} {
   if {[llength [get_fanout -from [get_ports scan_in] -endpoints_only]]} {
     set_input_delay -clock clk_port 0 [get_ports scan_in]
     set_output_delay -clock clk_port 0 [get_ports scan_out]
-    # Cut scan_in, whose chains carry nothing while scan_enable is held 0.
-    set_false_path -from [get_ports scan_in]
+    # Bound scan_in by one clk_port period instead of its clock, because chains start on flops of every tree
+    # and carry nothing while scan_enable is held 0. A false path would leave the chain heads unbounded.
+    set_max_delay -ignore_clock_latency 941 -from [get_ports scan_in]
+    set_false_path -hold -from [get_ports scan_in]
     # Cut scan_out, which the interface leaves unspecified outside shift mode.
     set_false_path -to [get_ports scan_out]
   }

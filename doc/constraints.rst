@@ -133,12 +133,12 @@ path.
 - Crossings. Each pair of asynchronous clocks with paths between them at that level gets
   ``set_max_delay -ignore_clock_latency`` of the faster clock's period and a hold false path. An exception
   must match paths, so a direction without a crossing gets none.
-- Scan ports. In ``func`` mode, once the layout has stitched the chains, ``scan_in`` and ``scan_out`` are cut,
-  because the chains carry nothing while ``scan_enable`` is 0 and the interface leaves ``scan_out``
-  unspecified outside shift mode. These are false paths inside ``clk_port``, and the equivalence check is
-  their proof: it proves the placed partition, with ``scan_enable`` held at 0 and ``scan_out`` left out,
-  equal to the RTL, in which ``scan_in`` is read by nothing (``make equiv-channel``, run in CI). The top's
-  chains are not stitched yet, so its cuts are not active, and its own equivalence run is still to come.
+- Scan ports. In ``func`` mode, once the layout has stitched the chains, ``scan_in`` has a maximum delay
+  of one ``clk_port`` period (941 ps) with hold cut, and ``scan_out`` is cut. The chains start on flops of
+  every tree and carry nothing while ``scan_enable`` is 0, and the interface leaves ``scan_out``
+  unspecified outside shift mode. The equivalence check is the proof of both: it proves the placed
+  partition, with ``scan_enable`` held at 0 and ``scan_out`` left out, equal to the RTL, in which
+  ``scan_in`` is read by nothing (``make equiv-channel``, run in CI).
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -62,7 +62,8 @@ set macros {}
 set cell_area 0.0
 set cell_count 0
 set plain_flops {}
-set scan_flops 0
+set scan_flops {}
+set latches {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -75,8 +76,10 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
   if {[string match SDF* [$master getName]]} {
-    incr scan_flops
-  } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
+    lappend scan_flops $inst
+  } elseif {[string match DLL* [$master getName]]} {
+    lappend latches $inst
+  } elseif {[regexp {^(DFF|DHL)} [$master getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
@@ -97,12 +100,275 @@ if {$level eq "rob_channel"} {
   puts "check_floorplan: note utilization: $detail"
 }
 
-# Check the scan swap
-set detail "$scan_flops scan flops, [llength $plain_flops] plain flops or latches"
+# Find an instance's output net
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] != "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Find the scan loads of a net
+# A scan load is a flop's SI, a lockup latch's D, a partition's scan_in or a
+# scan_out port, reached through buffers and inverters, which are counted.
+proc scan_loads {net {inverted 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port $bterm $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst $inverted]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst $inverted]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list partition $iterm $inverted]
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && [output_net $inst] != "NULL"} {
+      lappend found {*}[scan_loads [output_net $inst] [expr {$inverted + [string match INV* $master]}]]
+    }
+  }
+  return $found
+}
+
+# Find the root of a flop's clock tree
+proc clock_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    if {$next == "NULL"} {
+      return [$net getName]
+    }
+    set net $next
+  }
+  return none
+}
+
+# Spot a synchronizer's first stage
+# Both rob_sync and rob_reset_sync name that register meta.
+proc first_stage {inst} {
+  return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
+}
+
+# Trace the level's own chains
+set own_chains 4
+set in_chain [dict create]
+set chain_faults {}
+set end_faults {}
+set lockup_faults {}
+set lengths {}
+set complete 0
+set first_stages 0
+foreach inst $scan_flops {
+  incr first_stages [first_stage $inst]
+}
+for {set chain 0} {$chain < $own_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
+  set elements {}
+  set inversions 0
+  set end ""
+  while {$net != "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $chain has [llength $loads] scan loads on [$net getName]"
+      break
+    }
+    lassign [lindex $loads 0] kind object inverted
+    incr inversions $inverted
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    }
+    if {$kind eq "partition"} {
+      lappend chain_faults "chain $chain enters a partition"
+      break
+    }
+    if {[dict exists $in_chain [$object getName]]} {
+      lappend chain_faults "chain $chain reaches [$object getName] again"
+      break
+    }
+    dict set in_chain [$object getName] $chain
+    lappend elements [list $kind $object]
+    if {$kind eq "flop"} {
+      incr inversions
+      set net [[$object findITerm QN] getNet]
+    } else {
+      set net [[$object findITerm Q] getNet]
+    }
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at [expr {$end eq {} ? {no port} : $end}]"
+    continue
+  }
+  incr complete
+
+  # Check the changes of tree
+  set previous ""
+  set between {}
+  set flops 0
+  set wire 0.0
+  set last_box ""
+  foreach element $elements {
+    lassign $element kind inst
+    set box [box_um [$inst getBBox]]
+    if {$last_box ne ""} {
+      set wire [expr {$wire + abs([lindex $box 0] - [lindex $last_box 0]) + abs([lindex $box 1] - [lindex $last_box 1])}]
+    }
+    set last_box $box
+    if {$kind eq "latch"} {
+      lappend between $inst
+      continue
+    }
+    incr flops
+    if {$previous ne ""} {
+      set changed [expr {[clock_tree $previous] ne [clock_tree $inst]}]
+      if {$changed && [llength $between] != 1} {
+        lappend lockup_faults "chain $chain passes from [$previous getName] to [$inst getName] with [llength $between] latches"
+      } elseif {$changed && [clock_tree [lindex $between 0]] ne [clock_tree $previous]} {
+        lappend lockup_faults "[[lindex $between 0] getName] is not clocked by the tree it leaves"
+      } elseif {!$changed && [llength $between] > 0} {
+        lappend lockup_faults "chain $chain has a latch inside one tree after [$previous getName]"
+      }
+      if {[llength $between] > 0 && [first_stage $previous]} {
+        lappend end_faults "[$previous getName] drives a lockup latch"
+      }
+    }
+    set previous $inst
+    set between {}
+  }
+  if {$previous ne "" && [first_stage $previous]} {
+    lappend end_faults "chain $chain ends on [$previous getName]"
+  }
+  lappend lengths $flops
+  puts "check_floorplan: chain $chain from scan_in\[$chain\] to $end, $flops flops,\
+    [expr {[llength $elements] - $flops}] lockup latches, $inversions inversions, [format %.0f $wire] um from cell to cell"
+}
+
+# Check the chains through the partitions
+# Top chain 4k+4+j is partition k's chain j.
+set partition_chains 0
+set partitions 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "rob_channel" || ![regexp {^u_channel([0-9])$} [$inst getName] -> k]} {
+    continue
+  }
+  incr partitions
+  for {set j 0} {$j < 4} {incr j} {
+    set chain [expr {4 * $k + 4 + $j}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [expr {$bterm == "NULL" || [$bterm getNet] == "NULL" ? {} : [scan_loads [$bterm getNet]]}]
+    set entry [expr {[llength $loads] == 1 && [lindex $loads 0 0] eq "partition"
+      && [lindex $loads 0 1] eq [$inst findITerm "scan_in\[$j\]"] && [lindex $loads 0 2] % 2 == 0}]
+    set iterm [$inst findITerm "scan_out\[$j\]"]
+    set loads [expr {$iterm == "NULL" || [$iterm getNet] == "NULL" ? {} : [scan_loads [$iterm getNet]]}]
+    set exit [expr {[llength $loads] == 1 && [lindex $loads 0 0] eq "port"
+      && [[lindex $loads 0 1] getName] eq "scan_out\[$chain\]" && [lindex $loads 0 2] % 2 == 0}]
+    if {$entry && $exit} {
+      incr partition_chains
+    } else {
+      lappend chain_faults "chain $chain does not pass straight through [$inst getName] chain $j"
+    }
+  }
+}
+
+# Judge the chains
+set expected [dict get {rob_channel 4 rob_top 20} $level]
+set unchained {}
+foreach inst $scan_flops {
+  if {![dict exists $in_chain [$inst getName]]} {
+    lappend unchained [$inst getName]
+  }
+}
+foreach inst $latches {
+  if {![dict exists $in_chain [$inst getName]]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+set detail "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops or latches outside the chains"
 if {[llength $plain_flops] > 0} {
   append detail ", first [lrange $plain_flops 0 4]"
 }
-result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan $detail
+result [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] scan $detail
+set balanced [expr {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+result [expr {$complete + $partition_chains == $expected && [llength $chain_faults] == 0 && $balanced}] scan_chains \
+  "[expr {$complete + $partition_chains}] of $expected chains, lengths [expr {$lengths eq {} ? {none} : $lengths}], $partition_chains through $partitions partitions[expr {[llength $chain_faults] > 0 ? ", [lrange $chain_faults 0 2]" : ""}]"
+result [expr {[llength $scan_flops] > 0 && [llength $unchained] == 0}] scan_coverage \
+  "[expr {[llength $scan_flops] - [llength $unchained]}] of [llength $scan_flops] scan flops in a chain[expr {[llength $unchained] > 0 ? ", first missing [lrange $unchained 0 2]" : ""}]"
+result [expr {$first_stages > 0 && $complete == $own_chains && [llength $end_faults] == 0}] scan_ends \
+  "$first_stages synchronizer first stages, [llength $end_faults] at a chain end or before a latch [lrange $end_faults 0 2]"
+result [expr {$complete == $own_chains && [llength $lockup_faults] == 0}] scan_lockups \
+  "[llength $latches] lockup latches, [llength $lockup_faults] faults [lrange $lockup_faults 0 2]"
+
+# Walk the scan_enable tree
+proc enable_tree {net inverted depth} {
+  global enable_pins enable_buffers enable_fanout enable_depth enable_other
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(SDF|ICG)} $master] && $pin eq "SE" && $inverted % 2 == 0} {
+      dict set enable_pins [$inst getName] 1
+    } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_enable" && $inverted % 2 == 0} {
+      continue
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && [output_net $inst] != "NULL"} {
+      incr enable_buffers
+      enable_tree [output_net $inst] [expr {$inverted + [string match INV* $master]}] [expr {$depth + 1}]
+    } else {
+      lappend enable_other "[$inst getName]/$pin"
+    }
+  }
+  set enable_fanout [expr {max($enable_fanout, $fanout)}]
+  set enable_depth [expr {max($enable_depth, $depth)}]
+}
+
+# Check the scan_enable tree
+# No constraint limits fanout, so a limit of 64 pins a net stands in for the tree
+# that the repair builds against the slew and load limits.
+set enable_pins [dict create]
+set enable_buffers 0
+set enable_fanout 0
+set enable_depth 0
+set enable_other {}
+set enable_term [$block findBTerm scan_enable]
+if {$enable_term != "NULL" && [$enable_term getNet] != "NULL"} {
+  enable_tree [$enable_term getNet] 0 0
+}
+set enable_wanted 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    incr enable_wanted
+  }
+}
+result [expr {$enable_wanted > 0 && [dict size $enable_pins] == $enable_wanted && [llength $enable_other] == 0 && $enable_fanout <= 64}] \
+  scan_enable "[dict size $enable_pins] of $enable_wanted SE pins through $enable_buffers buffers, $enable_depth levels,\
+  at most $enable_fanout pins a net[expr {[llength $enable_other] > 0 ? ", other loads [lrange $enable_other 0 2]" : ""}]"
 
 # Check the routing layers
 set top_layer [dict get {rob_channel M6 rob_top M7} $level]

@@ -61,17 +61,20 @@ $(2)/.$(3).settings: $(4)
 	@touch $$@
 	@echo "layout: $(1) restarts at $(3)"
 endef
-CHANNEL_SETTINGS := $(CHANNEL_RESULTS)/.2_1_floorplan.settings $(CHANNEL_RESULTS)/.2_4_floorplan_pdn.settings
+CHANNEL_SETTINGS := $(CHANNEL_RESULTS)/.2_1_floorplan.settings $(CHANNEL_RESULTS)/.2_4_floorplan_pdn.settings \
+  $(CHANNEL_RESULTS)/.3_1_place_gp_skip_io.settings
 $(eval $(call layout_settings,rob_channel,$(CHANNEL_RESULTS),2_1_floorplan,\
   $(addprefix $(LAYOUT_FLOW_DIR)/,rob_channel/config.mk rob_channel/floorplan.tcl rob_channel/pins.tcl pin_edges.tcl scan_swap.tcl)))
 $(eval $(call layout_settings,rob_channel,$(CHANNEL_RESULTS),2_4_floorplan_pdn,$(LAYOUT_FLOW_DIR)/rob_channel/pdn.tcl))
+$(eval $(call layout_settings,rob_channel,$(CHANNEL_RESULTS),3_1_place_gp_skip_io,$(LAYOUT_FLOW_DIR)/scan_stitch.tcl))
 TOP_SETTINGS := $(TOP_RESULTS)/.2_1_floorplan.settings $(TOP_RESULTS)/.2_2_floorplan_macro.settings \
-  $(TOP_RESULTS)/.2_4_floorplan_pdn.settings
+  $(TOP_RESULTS)/.2_4_floorplan_pdn.settings $(TOP_RESULTS)/.3_1_place_gp_skip_io.settings
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_1_floorplan,\
   $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/config.mk scan_swap.tcl)))
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_2_floorplan_macro,\
   $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/macros.tcl rob_top/pins.tcl pin_edges.tcl) $(CHANNEL_LEF)))
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_4_floorplan_pdn,$(LAYOUT_FLOW_DIR)/rob_top/pdn.tcl))
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),3_1_place_gp_skip_io,$(LAYOUT_FLOW_DIR)/scan_stitch.tcl))
 
 # Views for the checks and pictures
 LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
