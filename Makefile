@@ -12,6 +12,10 @@ help:
 	@echo "make synth-depths     rob_channel at each of SYNTH_DEPTHS, with a table of the counts"
 	@echo "make equiv-channel    rob_channel's netlist against its RTL (EQUIV_NETLIST=FILE for another)"
 	@echo "make sim             one testbench run in the simulator (SIM_TEST=name SIM_SEED=n)"
+	@echo "make scan-shift-check the scan shift simulation of both levels' netlists"
+	@echo "make reset-x-check   the four-state reset simulation of both levels' netlists"
+	@echo "make signoff         every level from its sources to GDS, the sign-off runs and the own checks"
+	@echo "make signoff-own     the own checks alone, on the last sign-off runs"
 
 # Stages redo on a change of content: each recipe compares a stamp of its inputs' sums and skips when it is
 # the same, so FORCE only makes make ask.
