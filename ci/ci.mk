@@ -3,7 +3,7 @@
 CI_CORES ?= 8
 CI_OUT := build/ci
 CI_FUNCTION := lock,design,bench
-CI_TOP_FUNCTION := lock,design,bench,mutants
+CI_TOP_FUNCTION := lock,design,bench,mutants,coverage
 CI_GPL := $(CHANNEL_RESULTS)/3_3_place_gp
 CI_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
@@ -24,8 +24,9 @@ ci-tools:
 	  echo "ci: $$($$tool --version | head -1)"; \
 	done
 
-# The steps run in this order and stop at the first failure. Mutants are
-# drawn over both levels' RTL, so the top's run covers the partition too.
+# The steps run in this order and stop at the first failure. Mutants and
+# coverage are taken over both levels' RTL, so the top's run covers the
+# partition too.
 ci: ci-tools
 	$(call ci_step,function of rob_top,\
 	  signoff run signoff/rob_top.toml --only $(CI_TOP_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/top_function)

@@ -1913,6 +1913,49 @@ module rob_top_tb;
   // ------------------------------------------------------------------
   // Run: reset_channel
 
+  // Woken reads at a channel reset
+  // Reads parked on a writeback of channel 0 are woken by its acknowledge while
+  // completions of other channels keep the tag table's read port busy, and
+  // channel 0 is reset a swept number of cycles later, while woken reads wait
+  // for re-dispatch.
+  task automatic woken_reads_at_channel_reset(int delay);
+    line_t     line;
+    mc_command write;
+    int        first;
+    int        reads_after;
+    line = random_line(0);
+    for (int k = 1; k < 4; k++)
+      controllers[k].hold_reads = 1;
+    controllers[0].hold_acks = 1;
+    first = model.next_seq;
+    for (int i = 0; i < 48; i++)
+      send_read(random_line(1 + i % 3), 4 + i % 4);
+    send_writeback(line, random_data());
+    wait_write_done(0, line, write);
+    for (int i = 0; i < 32; i++)
+      send_read(line, i % 4);
+    wait_accepted(first + 80, 800, "woken reads at a channel reset");
+    wait_cycles(30);
+
+    // Start the other channels' completions, then the acknowledge and the reset
+    for (int k = 1; k < 4; k++) begin
+      controllers[k].hold_reads = 0;
+      controllers[k].release_reads(now_ps());
+    end
+    wait_cycles(12);
+    write.ready_ps = now_ps();
+    wait_cycles(delay);
+    #(0.13);
+    channel_reset(0, 10.0);
+    reads_after = controllers[0].line_reads;
+    controllers[0].hold_acks = 0;
+    wait_quiet(3000, $sformatf("woken reads at a channel reset, delay %0d", delay));
+    wait_cycles(40);
+    if (controllers[0].line_reads != reads_after)
+      bench_fail($sformatf("%0d line reads reached mc0 after the channel reset, delay %0d",
+                           controllers[0].line_reads - reads_after, delay));
+  endtask
+
   task automatic test_reset_channel();
     traffic_t mixed;
     make_hot_lines(16);
@@ -2000,6 +2043,12 @@ module rob_top_tb;
       wait_quiet(1000, "late returns after a channel reset");
     end
 
+    // Woken reads at a channel reset
+    bench_note("woken reads of channel 0 at its reset");
+    set_controllers(100, 100, 4, 12, 2, 8, 0);
+    for (int delay = 4; delay <= 28; delay += 3)
+      woken_reads_at_channel_reset(delay);
+
     // Each channel reset alone in mid-traffic
     bench_note("channel resets in mid-traffic");
     set_controllers(85, 85, 4, 60, 4, 40, 15);
@@ -2039,6 +2088,35 @@ module rob_top_tb;
     endcase
   endtask
 
+  // Shift mode between the falls and rises of every reset
+  // The resets fall in functional mode and are held through a shift of random
+  // scan data on scan_clk. They rise at their minimum lengths after the return
+  // to functional mode, and the block must then work as after any reset.
+  task automatic shift_then_reset(int cycles);
+    real shift_ns;
+    shift_ns = 8.0 + 10.0 * cycles + 2.0;
+    fork
+      all_resets(shift_ns + 10.0, shift_ns + 10.0, shift_ns + 40.0);
+      begin
+        #(8.0);
+        scan_mode = 1'b1;
+        scan_enable = 1'b1;
+        repeat (cycles) begin
+          scan_in = 20'($urandom);
+          #(5.0);
+          scan_clk = 1'b1;
+          #(5.0);
+          scan_clk = 1'b0;
+        end
+        #(2.0);
+        scan_enable = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = '0;
+      end
+    join
+    bench_note($sformatf("%0d scan_clk cycles in shift mode, resets held %0.1f ns", cycles, shift_ns + 10.0));
+  endtask
+
   task automatic test_reset_min();
     set_controllers(100, 100, 2, 4, 2, 4, 0);
 
@@ -2057,6 +2135,18 @@ module rob_top_tb;
     ring_wait_idle();
     all_resets(10.0, 10.0, 40.0);
     recovery_check(2, "after all resets together");
+
+    // Shift mode, then the minimum resets in functional mode
+    bench_note("shift mode with every reset held");
+    for (int i = 0; i < 2; i++) begin
+      shift_then_reset(8 + 4 * i);
+      repeat (20)
+        @(posedge clk_ring);
+      for (int node = 0; node < 5; node++)
+        ring_send(1'b0, node, 8'h01, 8'h00);
+      recovery_check(1 + i, "after shift mode");
+      ring_wait_idle();
+    end
 
     // Reset asserted in each cycle of a command crossing into a channel
     bench_note("minimum resets swept across a command crossing");
@@ -2117,40 +2207,74 @@ module rob_top_tb;
   // ------------------------------------------------------------------
   // Run: parity
 
-  task automatic test_parity();
-    int mismatched;
-    mismatched = 0;
+  // Tag of a held line read, from its identifier, or -1
+  function automatic int held_read_tag(line_t line);
+    mc_command command;
+    command = controllers[channel_of(line)].find_read(line);
+    if (command == null || command.kind != CMD_LINE_READ)
+      return -1;
+    return int'(command.id[6:0]);
+  endfunction
 
-    // Return buffer overflow with same-parity tags. Tags are assumed to be
-    // handed out lowest first after a reset, so the odd-numbered requests of
-    // the fill hold the odd tags on stream 7 and every later read gets an even
-    // tag, whose halves land in banks 0 and 1. A broken assumption is reported
-    // and the case runs with the tags it got.
-    bench_note("return buffers: even tags at full rate, completions released in bursts");
-    set_controllers(100, 100, 1, 2, 1, 4, 0);
+  // Release held reads, except line reads of odd tags
+  function automatic void release_even_reads(int channel, longint at_ps);
+    controllers[channel].hold_reads = 0;
+    foreach (controllers[channel].read_pool[i])
+      if (controllers[channel].read_pool[i].ready_ps == NEVER &&
+          !(controllers[channel].read_pool[i].kind == CMD_LINE_READ && controllers[channel].read_pool[i].id[0]))
+        controllers[channel].read_pool[i].ready_ps = at_ps;
+  endfunction
+
+  // Fill of every tag with the odd tags on stream 7
+  // The interface page leaves the order of tags open, so a first fill after a
+  // port reset learns each request's tag from its read identifier. A second fill
+  // of the same lines after another port reset puts the requests that got odd
+  // tags on stream 7 and the others on streams 0 to 6. Requests that get another
+  // tag the second time are reported, and the case runs with the tags it got.
+  task automatic fill_odd_tags_on_one_stream();
+    line_t lines [128];
+    int    tags [128];
+    int    mismatched;
+    hold_all(1'b1, 1'b0);
+    port_reset(10.0);
+    wait_cycles(20);
+    for (int i = 0; i < 128; i++) begin
+      lines[i] = any_line();
+      send_read(lines[i], i % 8);
+    end
+    wait_outstanding(128, 1500, "parity fill, first pass");
+    wait_cycles(40);
+    for (int i = 0; i < 128; i++)
+      tags[i] = held_read_tag(lines[i]);
+    release_all(now_ps());
+    wait_quiet(4000, "parity fill, first pass");
+
     hold_all(1'b1, 1'b0);
     port_reset(10.0);
     wait_cycles(20);
     for (int i = 0; i < 128; i++)
-      send_read(any_line(), (i % 2 == 1) ? 7 : (i / 2) % 7);
+      send_read(lines[i], (tags[i] % 2 == 1) ? 7 : i % 7);
     wait_outstanding(128, 1500, "parity fill");
     wait_cycles(40);
-    for (int s = 0; s < 8; s++)
-      foreach (model.streams[s][i]) begin
-        request_rec r;
-        r = model.streams[s][i];
-        if (r.itag < 0 || (r.itag % 2 == 1) != (s == 7))
-          mismatched++;
-      end
+    mismatched = 0;
+    for (int i = 0; i < 128; i++)
+      if (held_read_tag(lines[i]) != tags[i] || tags[i] < 0)
+        mismatched++;
     if (mismatched > 0)
-      bench_note($sformatf("note: %0d requests did not get the tag parity that lowest-first allocation gives; the case runs with the tags it got",
+      bench_note($sformatf("note: %0d requests got another tag in the second fill; the case runs with the tags it got",
                            mismatched));
+  endtask
+
+  task automatic test_parity();
+    // Return buffer overflow with same-parity tags: with the odd tags held on
+    // stream 7, every later read gets an even tag, whose halves land in banks 0
+    // and 1.
+    bench_note("return buffers: even tags at full rate, completions released in bursts");
+    set_controllers(100, 100, 1, 2, 1, 4, 0);
+    fill_odd_tags_on_one_stream();
     for (int k = 0; k < 4; k++) begin
-      controllers[k].hold_reads = 0;
       controllers[k].hold_odd_tags = 1;
-      foreach (controllers[k].read_pool[i])
-        if (!controllers[k].read_pool[i].id[0])
-          controllers[k].read_pool[i].ready_ps = now_ps();
+      release_even_reads(k, now_ps());
     end
     cpl_burst_on = 24;
     cpl_burst_off = 70;
