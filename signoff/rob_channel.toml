@@ -3,6 +3,20 @@ design = "designs/rob_channel.json"
 
 [files]
 synth = "build/synth/rob_channel/synth.v"
+def = "build/layout/rob_channel/results/asap7/rob_channel/base/6_final.def"
+gds = "build/layout/rob_channel/results/asap7/rob_channel/base/6_final.gds"
+
+# Scan flops are swapped in and stitched by the layout
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop on scan_enable and stitches the chains from scan_in to scan_out"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
 [[mode]]
 name = "func"

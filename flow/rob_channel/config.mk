@@ -26,3 +26,31 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Clock tree
+# The hook builds the trees, so the flow's own call only keeps them.
+export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/rob_channel/cts.tcl
+export CTS_ARGS = -keep_tree
+export CHANNEL_TREE_SKEW = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/rob_channel/cts_repair.tcl
+export CHANNEL_FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Timing repair, in ps
+# Boundary paths keep 20 ps of hold inside the partition. The rest keep 5,
+# since a 20 ps margin on every scan hop took over 7,000 hold buffers.
+export HOLD_SLACK_MARGIN = 5
+export CHANNEL_BOUNDARY_HOLD = 20
+export SETUP_SLACK_MARGIN = 10
+
+# Keep slews 10% under the limit, since sign-off extracts the routed wires afresh
+export SLEW_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/rob_channel/timing_modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/rob_channel/grt_repair.tcl
