@@ -7,6 +7,13 @@ CI_TOP_FUNCTION := lock,design,bench,mutants,coverage
 CI_GPL := $(CHANNEL_RESULTS)/3_3_place_gp
 CI_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
+# The top's early check needs only the partition's outline and pins, which
+# the globally placed partition gives without routing it.
+CI_VIEWS := $(CI_OUT)/channel_views
+$(CI_VIEWS)/rob_channel.lef: $(CI_GPL).odb
+	mkdir -p $(CI_VIEWS)
+	LAYOUT_DB=$< LAYOUT_LEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/abstract.tcl
+
 # One step: $(call ci_step,NAME,COMMAND)
 define ci_step
 	@echo "ci: $(1)"
@@ -37,7 +44,13 @@ ci: ci-tools
 	$(call ci_step,early constraints of rob_channel,\
 	  signoff run signoff/rob_channel.toml --early $(CI_GPL).def -j $(CI_CORES) --out $(CI_OUT)/channel_early)
 	$(call ci_step,synthesis of rob_top,$(CI_MAKE) synth-top)
-	$(call ci_step,abstract of rob_channel for the top,$(CI_MAKE) layout-channel-abstract)
+	$(call ci_step,scan shift of the placed rob_channel,\
+	  $(CI_MAKE) scan-shift-channel SCAN_SIM_DIR=$(CI_OUT)/scan_shift SCAN_CHANNEL_NETLIST=$(CI_GPL).v \
+	  SCAN_CHAIN_REPORTS=$(CHANNEL_RESULTS)/scan_chains.txt)
+	$(call ci_step,synthesis of rob_top,$(CI_MAKE) synth-top)
+	$(call ci_step,four-state reset of both levels,$(CI_MAKE) reset-x-check RESET_DIR=$(CI_OUT)/reset_x)
+	$(call ci_step,abstract of the placed rob_channel for the top,$(CI_MAKE) $(CI_VIEWS)/rob_channel.lef)
 	$(call ci_step,early constraints of rob_top,\
-	  signoff run signoff/rob_top.toml --early build/synth/rob_top/synth.v -j $(CI_CORES) --out $(CI_OUT)/top_early)
+	  signoff run signoff/rob_top.toml --early build/synth/rob_top/synth.v -D channel_views=$(CI_VIEWS) \
+	  -j $(CI_CORES) --out $(CI_OUT)/top_early)
 	@echo "ci: all steps passed"

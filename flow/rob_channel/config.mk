@@ -7,10 +7,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # Floorplan
-# The core is sized from the synthesized area. Scan flops, taps and
-# repair add about 20% before detailed placement, so 48% here lands near
-# 58% once the design is placed.
-export CORE_UTILIZATION = 48
+# The core is sized from the synthesized area. Scan flops, taps, the clock
+# trees, port and hold buffers add about 32% by the end of routing, so 44%
+# here lands near 58% in the routed partition (63% from 48% in run r04).
+export CORE_UTILIZATION = 44
 export CORE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 0.54
 export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/rob_channel/floorplan.tcl
