@@ -55,3 +55,27 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Crossings, as the specification's clock page lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ack_fifo.write_code", "u_atomic.atomics_gray", "u_command_fifo.read_code", "u_command_fifo.write_code", "u_return.dropped_gray", "u_return_fifo.write_code", "u_wdata_fifo.read_code", "u_wdata_fifo.write_code"]
+reason = "Gray-coded FIFO pointers and counters, each through a two-flop rob_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_port_n", "rst_mc_n", "rst_ring_n"]
+reason = "reset pins, each synchronized into every domain it clears by rob_reset_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of a scan chain drives scan_out, which carries nothing outside shift mode and is cut there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.g_entry[*].value", "u_wdata_fifo.g_entry[*].value", "u_return_fifo.g_entry[*].value", "u_ack_fifo.g_entry[*].value"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
