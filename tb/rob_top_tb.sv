@@ -204,6 +204,7 @@ module rob_top_tb;
   string    test_name = "workload";
   int       seed = 1;
   bit       bench_live = 1'b0;
+  bit       shifting = 1'b0;
   longint   watchdog_ns = 60000;
 
   typedef struct {
@@ -464,7 +465,7 @@ module rob_top_tb;
   always @(posedge clk_port) begin
     longint port_edge;
     port_edge = port_edge_now();
-    if (bench_live) begin
+    if (bench_live && !shifting) begin
       if (port_blocked(port_edge) && host_cpl_valid && host_cpl_ready)
         bench_fail("completion beat taken while the port reset is in effect");
       if (cpl_prev_valid && !cpl_prev_ready && !port_reset_low && port_edge > port_rise_edge + 1) begin
@@ -632,7 +633,7 @@ module rob_top_tb;
   always @(posedge clk_ring) begin
     longint ring_edge;
     ring_edge = ring_edge_at(now_ps());
-    if (bench_live) begin
+    if (bench_live && !shifting) begin
       // check the byte leaving the ring
       if (ring_expect.exists(ring_edge)) begin
         ring_expect_t x;
@@ -2091,10 +2092,13 @@ module rob_top_tb;
   // Shift mode between the falls and rises of every reset
   // The resets fall in functional mode and are held through a shift of random
   // scan data on scan_clk. They rise at their minimum lengths after the return
-  // to functional mode, and the block must then work as after any reset.
+  // to functional mode, and the block must then work as after any reset. The
+  // completion and ring outputs are not checked until every reset has risen,
+  // because a netlist's scan chains shift random data through their registers.
   task automatic shift_then_reset(int cycles);
     real shift_ns;
     shift_ns = 8.0 + 10.0 * cycles + 2.0;
+    shifting = 1'b1;
     fork
       all_resets(shift_ns + 10.0, shift_ns + 10.0, shift_ns + 40.0);
       begin
@@ -2114,6 +2118,7 @@ module rob_top_tb;
         scan_in = '0;
       end
     join
+    shifting = 1'b0;
     bench_note($sformatf("%0d scan_clk cycles in shift mode, resets held %0.1f ns", cycles, shift_ns + 10.0));
   endtask
 
