@@ -122,6 +122,10 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from [get_ports scan_in]
     # Cut scan_out, which the interface leaves unspecified outside shift mode.
     set_false_path -to [get_ports scan_out]
+    # Bound the chain's hop from the clk_ring tree's lockup latch to a clk_port flop's scan input, and drop
+    # its hold. It carries nothing while scan_enable is held 0, which the equivalence check proves.
+    set_max_delay 941 -ignore_clock_latency -from [get_cells scan_lockup_*] -to [get_clocks clk_port]
+    set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk_port]
   }
 
 } else {
