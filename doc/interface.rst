@@ -569,12 +569,13 @@ Resets in traffic
        issued before the reset has been answered. An atomic that a channel had
        already started still writes its result; only its completion is lost.
    * - ``rst_mcK_n`` alone
-     - Every request outstanding on channel ``K`` completes with an error,
-       including requests to ``K`` accepted while the reset is in effect and
-       up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises. A request
-       that is still waiting in the input registers for a free tag (see
-       "Host requests") when the channel's flush ends is not failed: it is
-       issued after the reset and completes with its data. Writebacks
+     - Every request to channel ``K`` that is outstanding when the reset
+       takes effect, or that is accepted while ``rst_mcK_n`` is low,
+       completes with an error, wherever it waits inside the block. This
+       includes requests that wait in the input registers for a free tag or
+       behind a held request stage (see "Host requests"). Requests to ``K``
+       accepted up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises may
+       fail too, and later ones are not affected. Writebacks
        to channel ``K`` that are not yet acknowledged are dropped, counted in
        WB_DROPPED, and release their tracker entries. The other channels, and
        requests to channel ``K`` whose data had all reached the top, are not

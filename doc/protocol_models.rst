@@ -235,10 +235,9 @@ The flush and an atomic held in S2
 Requests during the flush
    A request to channel K accepted after the synchronized reset has ended but
    before the flush ends is completed with an error. The interface page
-   ("Resets in traffic") names only requests accepted while the reset is in
-   effect, so it should also give this window. By the specification it ends
-   at most three synchronizer cycles plus the eight flush cycles after
-   ``rst_mcK_n`` rises. The models count no cycles here.
+   ("Resets in traffic") gives this window as up to 12 ``clk_port`` cycles
+   after ``rst_mcK_n`` rises: three synchronizer cycles plus the eight flush
+   cycles, and one for the input register. The models count no cycles here.
 
 Atomics at a port reset
    The drain ("Resets", ``rst_port_n``) lets the partition issue nothing

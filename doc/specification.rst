@@ -408,7 +408,10 @@ are read have no reset.
        requests already in S1, S2 and the re-dispatch pipeline are flushed
        too. These stages and the request slots drop a request from the cycle
        after its channel's flush starts, and a request accepted in the last
-       cycle of a flush fails. Errored tags rejoin the free map once partition ``K`` reports its
+       cycle of a flush fails. A request that is in the input registers in
+       any cycle of its channel's flush is marked there, and fails when it
+       is accepted, as a reserved opcode does, even if the flush has ended
+       by then. Errored tags rejoin the free map once partition ``K`` reports its
        return path empty (``top_ret_idle``) after the flush.
    * - ``rst_ring_n``
      - ``clk_ring`` at both levels
@@ -447,19 +450,49 @@ Modes
      - 1
      - scan shift; every flip-flop on ``scan_clk``
 
-Scan chains are stitched in the layout: four chains in each partition and
-four in the top. They are ordered by clock tree, with a lockup latch wherever
-a chain passes to another tree, and no chain ends on a synchronizer's first
-stage.
+Scan chains are stitched in the layout, after a first global placement, so
+that each chain follows the cells' places. Every flip-flop is a scan flop
+(``SDFH``, which has only an inverted output, so each flop inverts the
+chain's data). The flops are grouped by the clock tree that reaches them,
+each tree's flops are ordered by place, and the order is cut into chains of
+equal length. A ``DLLx1`` lockup latch, clocked from the tree being left,
+stands wherever a chain passes to another tree, and no chain ends on a
+synchronizer's first stage. ``scan_enable`` reaches every scan flop and
+clock gate through a buffer tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops by tree
+     - Length
+     - Lockup latches
+   * - ``rob_channel``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``clk_port`` 3,729, ``clk_mc`` 4,551, ``clk_ring`` 63
+     - 2,085 or 2,086
+     - 2
+   * - ``rob_top``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``clk_port`` 18,081, ``clk_ring`` 63
+     - 4,536
+     - 1
+
+Chains 4k+4 to 4k+7 of the top are the four chains of partition ``k``,
+wired from ``scan_in[4k+7:4k+4]`` to ``scan_out[4k+7:4k+4]``. The layout
+writes each level's chains, with length, latches and inversions, to
+``scan_chains.txt`` beside its stage databases, and the scan shift
+simulation (``make scan-shift-check``) drives a pattern through every chain
+of the final netlists and checks it at ``scan_out``.
 
 Physical plan
 -------------
 
 The die is 338 x 200 um, set from the first synthesis. The four partitions
-abut the bottom edge in channel order, each 74.4 x 103.7 um (58%
-utilization at ``CROSSING_DEPTH`` 10, 1.4 times as tall as wide), at most 12 um
-apart, with ``mc_*`` pins on
-their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
+abut the bottom edge in channel order, each 77.6 x 108.3 um (58%
+utilization in the routed partition at ``CROSSING_DEPTH`` 10, 1.4 times as
+tall as wide), at most 12 um apart, with ``mc_*`` pins on their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
 their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
 Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the
 ``clk_port`` half above them.
@@ -482,6 +515,27 @@ and to M5 straps over the SRAMs' M4 supply pins. The 3% static drop is split
 as 2% at the top and 1% in the partition, with 3 mW for each bank and 1.5 mW
 for the tag table. Signal routing stops at M6 in the partition and at M7 at
 the top.
+
+Clock trees
+~~~~~~~~~~~
+
+Each functional clock of the partition has one tree, built from the output
+of its ``rob_clock_mux``, and ``scan_clk`` reaches the same trees through
+the muxes. The three muxes stand side by side at the ``clk_port`` pin, so
+that ``scan_clk`` arrives at every tree over the same wire and shift mode
+sees almost no skew between trees. ``clk_mc`` pays for this with a 100 um
+run from its pin on the lower edge, which puts its insertion near 290 ps at
+SS, inside its 350 ps limit. The trees are built from SLVT ``BUFx12``,
+``BUFx8`` and ``BUFx4``, with clock wires estimated on M5 and a skew bound of
+40 ps. ``clk_port`` then reaches the partition's registers in about 210 ps at
+SS and 130 ps at FF, and the registers on port paths lie within 10 ps of the
+mean arrival from which the port budgets count.
+
+After the tree, and again after global routing, repair reads the
+constraints in both modes at the slow and fast corners, so that shift-mode
+hold is repaired as well. Hold is repaired to 5 ps everywhere and to 20 ps on
+the ``top_`` and ``mc_`` ports, because the top's tree and the partition's
+tree differ in latency across corners.
 
 Sizes
 -----

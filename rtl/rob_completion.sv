@@ -740,35 +740,25 @@ module rob_completion (
     end
   end
 
+  // Load the port register
+  // The control flags load only with a beat, so that they are known from the
+  // first cycle after reset without a reset term behind the late host_cpl_ready.
   always_ff @(posedge clk) begin
     if (port_load) begin
       if (skid_valid) begin
         host_cpl_data   <= skid_data;
+        host_cpl_last   <= skid_last;
+        host_cpl_error  <= skid_error;
         host_cpl_tag    <= skid_host_tag;
         host_cpl_stream <= skid_stream;
         output_tag      <= skid_tag;
       end else begin
         host_cpl_data   <= output_data;
+        host_cpl_last   <= push & beat_last;
+        host_cpl_error  <= push & beat_error;
         host_cpl_tag    <= beat_host_tag;
         host_cpl_stream <= beat_stream;
         output_tag      <= beat_tag;
-      end
-    end
-  end
-
-  // Load the port's control flags only with a beat
-  // They are reset and cleared between beats, so that no control output is unknown after reset.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      host_cpl_last  <= 1'b0;
-      host_cpl_error <= 1'b0;
-    end else if (port_load) begin
-      if (skid_valid) begin
-        host_cpl_last  <= skid_last;
-        host_cpl_error <= skid_error;
-      end else begin
-        host_cpl_last  <= push & beat_last;
-        host_cpl_error <= push & beat_error;
       end
     end
   end

@@ -94,7 +94,7 @@ module rob_request_ingress (
   logic [63:0] cas_compare;
 
   logic       main_cas_first;
-  logic       main_reserved;
+  logic       main_failed;
   logic       main_atomic;
   logic [1:0] main_channel;
   logic       take;
@@ -105,6 +105,11 @@ module rob_request_ingress (
   logic       atomic_busy;
   logic [1:0][1:0] host_fold;
   logic       accept_flush;
+  logic [1:0] skid_channel;
+  logic       skid_flushed;
+  logic       main_flushed;
+  logic       skid_flush_seen;
+  logic       main_flush_seen;
 
   accepted_t  slot0_q;
   accepted_t  slot1_q;
@@ -145,13 +150,13 @@ module rob_request_ingress (
   assign main_channel   = main_q.fold[0] ^ main_q.fold[1];
   assign offer_channel  = main_channel;
   assign main_cas_first = main_q.cas && !cas_pending;
-  assign main_reserved  = main_q.reserved;
+  assign main_failed    = main_q.reserved || main_flushed;
   assign main_atomic    = main_q.atomic;
   assign atomic_busy    = search_atomic || (slot_valid[0] && slot0_q.atomic) || (slot_valid[1] && slot1_q.atomic);
 
   // Accept from registers only
   assign accept = main_valid && !main_cas_first && pool_valid
-               && (main_reserved || (slot_ready && !(main_atomic && atomic_busy)));
+               && (main_failed || (slot_ready && !(main_atomic && atomic_busy)));
   assign main_pop  = main_valid && (main_cas_first || accept);
   assign pool_take = accept;
 
@@ -204,6 +209,24 @@ module rob_request_ingress (
     main_q <= skid_valid ? skid_q : incoming;
   end
 
+  // Mark requests that wait through a flush
+  // A request that sits in the input registers in a cycle in which its channel
+  // is flushed fails at acceptance like a reserved opcode, so that no request
+  // accepted during a channel reset reaches the channel, whatever held it.
+  assign skid_channel    = skid_q.fold[0] ^ skid_q.fold[1];
+  assign skid_flush_seen = skid_valid && (skid_flushed || chan_flush[skid_channel]);
+  assign main_flush_seen = main_flushed || chan_flush[main_channel];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_flushed <= 1'b0;
+      main_flushed <= 1'b0;
+    end else begin
+      skid_flushed <= skid_flush_seen;
+      main_flushed <= main_free ? skid_flush_seen : main_flush_seen;
+    end
+  end
+
   // Hold the CAS compare value
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -241,9 +264,9 @@ module rob_request_ingress (
     end else begin
       accept_valid        <= accept;
       accept_group        <= accept ? pool_group : '0;
-      accept_single_group <= accept && (main_reserved || main_atomic || accept_flush) ? pool_group : '0;
-      accept_error_group  <= accept && (main_reserved || accept_flush) ? pool_group : '0;
-      accept_held_group   <= accept && !main_reserved && accept_flush ? pool_group : '0;
+      accept_single_group <= accept && (main_failed || main_atomic || accept_flush) ? pool_group : '0;
+      accept_error_group  <= accept && (main_failed || accept_flush) ? pool_group : '0;
+      accept_held_group   <= accept && !main_failed && accept_flush ? pool_group : '0;
     end
   end
 
@@ -266,9 +289,11 @@ module rob_request_ingress (
   // Only one atomic may be between acceptance and its command queue, because its
   // operand waits here and not in the search pipeline. The upper half always
   // takes the operand, which only a compare-and-swap reads, as its swap value.
+  // An atomic failed by a flush is accepted without that wait, so it leaves the
+  // registers alone.
   rob_clock_gate u_atomic_gate (
     .clk         (clk),
-    .enable      (accept && main_atomic),
+    .enable      (accept && main_atomic && !main_flushed),
     .test_enable (scan_enable),
     .gated_clk   (atomic_clk)
   );
@@ -288,7 +313,7 @@ module rob_request_ingress (
   // A request of a flushing channel is marked dead in the slots at the next edge
   // and dropped from there, so that the drop decision starts at a register. Its
   // tag fails in the same cycles.
-  assign push   = accept && !main_reserved;
+  assign push   = accept && !main_failed;
   assign pushed = '{tag: pool_tag, line: main_q.addr[45:6], channel: main_channel, atomic: main_atomic};
 
   assign new_valid   = slot_valid[0] && !slot_dead[0];

@@ -141,7 +141,9 @@ module rob_tag_state (
     logic [7:0]   high;
     logic [15:0]  low;
     logic [127:0] hit;
-    high = 8'(enable) << tag[6:4];
+    // Apply the enable after the shift, so that an unknown tag register with the
+    // enable low decodes to zero in a four-state simulation too.
+    high = (8'd1 << tag[6:4]) & {8{enable}};
     low  = 16'd1 << tag[3:0];
     for (int t = 0; t < 128; t++) begin
       hit[t] = high[t / 16] & low[t % 16];

@@ -203,8 +203,6 @@ package rob_ref_pkg;
     int         low_version;
     bit         claimed;
     bit         write_optional;
-    int         tag_need;
-    int         flush_reset = -1;
 
     function string describe();
       return $sformatf("request %0d (%s line %h word %0d tag %h stream %0d channel %0d accepted at edge %0d)",
@@ -260,8 +258,6 @@ package rob_ref_pkg;
     longint     channel_fall_edge[4];
     longint     channel_rise_ps[4] = '{-1000000, -1000000, -1000000, -1000000};
     int         channel_resets[4];
-    longint     flush_end_ps[4][int];
-    longint     finish_log[$];
 
     // expected register values
     int         errors_taken;
@@ -343,13 +339,10 @@ package rob_ref_pkg;
       r.channel = channel_of(r.line);
       r.accept_edge = port_edge;
       r.group = group;
-      r.tag_need = (held >= 128) ? held - 127 : 0;
       if (opcode > OP_CAS)
         r.err_mode = ERR_MUST;
       else
         r.err_mode = window_mode(r.channel, port_edge);
-      if (r.tag_need > 0 && r.err_mode != ERR_NEVER && opcode <= OP_CAS)
-        r.flush_reset = channel_resets[r.channel];
       if (r.err_mode != ERR_NEVER)
         r.write_optional = 1;
       r.wb_conflict = line_has_open_wb(r.line, port_edge);
@@ -453,6 +446,8 @@ package rob_ref_pkg;
         if (streams[stream].size() > 0) begin
           r = streams[stream][0];
           if (r.beats == 0 && r.first_valid_edge < 0) begin
+            if (!error)
+              claim_answer(r);
             r.first_valid_edge = sample_edge - 1;
             note_latency(r, sample_edge);
           end
@@ -494,8 +489,8 @@ package rob_ref_pkg;
         bench_fail($sformatf("completion on stream %0d carries tag %h, expected %s", stream, tag, r.describe()));
         return;
       end
-      if (r.beats == 0)
-        r.err_mode = completion_mode(r, port_edge);
+      if (r.beats == 0 && !error)
+        claim_answer(r);
       if (error) begin
         if (r.err_mode == ERR_NEVER)
           bench_fail($sformatf("error completion for %s", r.describe()));
@@ -545,29 +540,45 @@ package rob_ref_pkg;
       finish_request(r, port_edge);
     endfunction
 
-    // A request still waiting for a tag in the input registers when its
-    // channel's flush ends is issued normally. It is surely still waiting if
-    // fewer tags were freed between its acceptance and the latest end of the
-    // flush than it needed; otherwise the time it got its tag is unknown.
-    function err_mode_t completion_mode(request_rec r, longint port_edge);
-      longint last_edge;
-      int     freed;
-      if (r.flush_reset < 0 || !flush_end_ps[r.channel].exists(r.flush_reset))
-        return r.err_mode;
-      last_edge = port_edge_at(flush_end_ps[r.channel][r.flush_reset]);
-      if (port_edge <= last_edge)
-        return r.err_mode;
-      freed = 0;
-      for (int i = finish_log.size() - 1; i >= 0 && finish_log[i] >= r.accept_edge; i--)
-        if (finish_log[i] <= last_edge)
-          freed++;
-      return (freed < r.tag_need) ? ERR_NEVER : ERR_MAY;
+    // Give an answered read of its line to a read that returns data
+    // Reads of one line may be issued in any order, so the command that the
+    // model bound to a request by its line may be another request's. A read
+    // whose data reaches the port had its own command answered, so it takes
+    // the answer from a read of the same line that holds one, which then
+    // owns the unanswered command. The count of answered reads is kept.
+    function void claim_answer(request_rec r);
+      request_rec other;
+      int         mine;
+      longint     top_edge;
+      if (r.opcode != OP_READ || r.answered)
+        return;
+      other = null;
+      foreach (itag_map[r.channel][itag]) begin
+        request_rec b;
+        b = itag_map[r.channel][itag];
+        if (b != r && b.opcode == OP_READ && b.line == r.line && b.answered && b.itag == itag) begin
+          other = b;
+          break;
+        end
+      end
+      if (other == null)
+        return;
+      mine = r.itag;
+      top_edge = r.top_edge;
+      itag_map[r.channel][other.itag] = r;
+      if (mine >= 0 && itag_map[r.channel].exists(mine) && itag_map[r.channel][mine] == r)
+        itag_map[r.channel][mine] = other;
+      r.itag = other.itag;
+      r.top_edge = other.top_edge;
+      r.answered = 1;
+      other.itag = mine;
+      other.top_edge = top_edge;
+      other.answered = 0;
     endfunction
 
     function void finish_request(request_rec r, longint port_edge);
       void'(streams[r.stream].pop_front());
       outstanding--;
-      finish_log.push_back(port_edge);
       if (finish_edge != port_edge) begin
         finish_edge = port_edge;
         finished_at_edge = 0;
@@ -593,7 +604,7 @@ package rob_ref_pkg;
           if (r.channel != channel || r.opcode != OP_READ || r.line != line)
             continue;
           same_line++;
-          if (r.itag >= 0 || (r.err_mode == ERR_MUST && r.flush_reset < 0))
+          if (r.itag >= 0 || r.err_mode == ERR_MUST)
             continue;
           if (best == null || r.seq < best.seq)
             best = r;
@@ -743,8 +754,6 @@ package rob_ref_pkg;
                 twins++;
           if (is_atomic(r.opcode))
             r.write_optional = 1;
-          if (r.tag_need > 0 && r.flush_reset < 0)
-            r.flush_reset = channel_resets[channel];
           if (r.opcode == OP_READ && r.answered && r.top_edge < port_edge - 1 && twins == 0)
             continue;
           if (r.opcode == OP_READ && !r.answered && twins == 0)
@@ -774,7 +783,6 @@ package rob_ref_pkg;
     function void channel_reset_rise(int channel, longint time_ps);
       channel_in_reset[channel] = 0;
       channel_rise_ps[channel] = time_ps;
-      flush_end_ps[channel][channel_resets[channel]] = time_ps + CHANNEL_RESET_TAIL * port_period_ps;
     endfunction
 
     // Discard whatever is left, PORT_RESET_SYNC edges after the fall

@@ -1046,6 +1046,9 @@ module rob_top_tb;
       issued += controllers[k].outstanding.size();
     bench_note($sformatf("tag capacity: %0d reads accepted with every read held, %0d at the channels",
                          model.outstanding, issued));
+    if (issued != 128 || model.outstanding != 130)
+      bench_fail($sformatf("tag capacity check: %0d reads at the channels and %0d accepted, expected 128 and 130",
+                           issued, model.outstanding));
     release_all(now_ps());
     wait_quiet(4000, "tag capacity check");
   endtask
