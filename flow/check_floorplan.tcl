@@ -92,8 +92,12 @@ foreach row [$block getRows] {
 }
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
 set detail [format "%.1f%% of the rows (%d cells, %.0f of %.0f um2)" $utilization $cell_count $cell_area $row_area]
+# A layout checked before its clock trees and repair holds the target less
+# the points that those add later (LAYOUT_UTILIZATION_GROWTH).
+set growth [expr {[info exists ::env(LAYOUT_UTILIZATION_GROWTH)] ? $::env(LAYOUT_UTILIZATION_GROWTH) : 0.0}]
+set target [expr {58.0 - $growth}]
 if {$level eq "rob_channel"} {
-  result [expr {abs($utilization - 58.0) <= 3.0}] utilization "$detail, target 58 +- 3"
+  result [expr {abs($utilization - $target) <= 3.0}] utilization [format "%s, target %.1f +- 3 (58 less %.1f to come)" $detail $target $growth]
   set aspect [expr {$die_height / $die_width}]
   result [expr {abs($aspect - 1.4) <= 0.1}] outline [format "%.3f x %.3f um, height over width %.2f" $die_width $die_height $aspect]
 } else {
@@ -133,8 +137,8 @@ proc scan_loads {net {inverted 0}} {
       lappend found [list latch $inst $inverted]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found [list partition $iterm $inverted]
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && [output_net $inst] != "NULL"} {
-      lappend found {*}[scan_loads [output_net $inst] [expr {$inverted + [string match INV* $master]}]]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [output_net $inst] != "NULL"} {
+      lappend found {*}[scan_loads [output_net $inst] [expr {$inverted + [string match *INV* $master]}]]
     }
   }
   return $found
@@ -153,7 +157,7 @@ proc clock_tree {inst} {
       set master [[$driver getMaster] getName]
       if {[string match ICG* $master]} {
         set next [[$driver findITerm CLK] getNet]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[$driver findITerm A] getNet]
       }
     }
@@ -337,9 +341,9 @@ proc enable_tree {net inverted depth} {
       dict set enable_pins [$inst getName] 1
     } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_enable" && $inverted % 2 == 0} {
       continue
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && [output_net $inst] != "NULL"} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [output_net $inst] != "NULL"} {
       incr enable_buffers
-      enable_tree [output_net $inst] [expr {$inverted + [string match INV* $master]}] [expr {$depth + 1}]
+      enable_tree [output_net $inst] [expr {$inverted + [string match *INV* $master]}] [expr {$depth + 1}]
     } else {
       lappend enable_other "[$inst getName]/$pin"
     }

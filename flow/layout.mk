@@ -118,7 +118,11 @@ layout-pictures:
 	  openroad -no_init -exit $(LAYOUT_FLOW_DIR)/picture.tcl
 
 # Continuous integration
-# CI takes the partition through global placement and runs its checks.
+# CI takes the partition through global placement and runs its checks. The
+# clock trees, hold and port buffers add 4.7 points of utilization after
+# global placement (run r05), which the utilization check allows for there.
+CHANNEL_UTILIZATION_GROWTH ?= 4.7
 layout-ci: layout-channel-gpl
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-channel-design-check
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-channel-check CHANNEL_CHECK_DEF=$(CHANNEL_RESULTS)/3_3_place_gp.def
+	LAYOUT_UTILIZATION_GROWTH=$(CHANNEL_UTILIZATION_GROWTH) \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-channel-check CHANNEL_CHECK_DEF=$(CHANNEL_RESULTS)/3_3_place_gp.def
