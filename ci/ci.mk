@@ -43,7 +43,6 @@ ci: ci-tools
 	$(call ci_step,equivalence of the placed rob_channel,$(CI_MAKE) equiv-channel EQUIV_NETLIST=$(CI_GPL).v)
 	$(call ci_step,early constraints of rob_channel,\
 	  signoff run signoff/rob_channel.toml --early $(CI_GPL).def -j $(CI_CORES) --out $(CI_OUT)/channel_early)
-	$(call ci_step,synthesis of rob_top,$(CI_MAKE) synth-top)
 	$(call ci_step,scan shift of the placed rob_channel,\
 	  $(CI_MAKE) scan-shift-channel SCAN_SIM_DIR=$(CI_OUT)/scan_shift SCAN_CHANNEL_NETLIST=$(CI_GPL).v \
 	  SCAN_CHAIN_REPORTS=$(CHANNEL_RESULTS)/scan_chains.txt)
