@@ -3,7 +3,9 @@ Runs
 
 One row for each run that reached a stage; the records beside this table
 give the cause, the figures and what followed. Slack is at the slow corner
-with ideal clocks until a clock tree exists.
+with ideal clocks until a clock tree exists, and from the sign-off
+command's extraction once a level is routed. Hold is the worst at any
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,21 @@ with ideal clocks until a clock tree exists.
      - none routed
      - none routed
      - 48,748 (cells and macros)
+   * - r04
+     - rob_channel, stitched, 48% floorplan
+     - GDS, sign-off slack and electrical
+     - +198.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router violations
+     - 4,700 (cells), 63% utilization
+   * - r05
+     - rob_channel, 44% floorplan
+     - GDS, whole sign-off
+     - +217.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,718 (cells), 58.2% utilization
