@@ -73,7 +73,7 @@ $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_1_floorplan,\
   $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/config.mk scan_swap.tcl)))
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_2_floorplan_macro,\
   $(addprefix $(LAYOUT_FLOW_DIR)/,rob_top/macros.tcl rob_top/pins.tcl pin_edges.tcl) $(CHANNEL_LEF)))
-$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_4_floorplan_pdn,$(LAYOUT_FLOW_DIR)/rob_top/pdn.tcl))
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),2_4_floorplan_pdn,$(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,pdn.tcl pdn_clip.tcl)))
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),3_1_place_gp_skip_io,$(LAYOUT_FLOW_DIR)/scan_stitch.tcl))
 
 # Views for the checks and pictures

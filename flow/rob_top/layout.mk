@@ -1,6 +1,7 @@
 # Top-level layout
 
 .PHONY: layout-top-floorplan layout-top-gpl layout-top-place layout-top-report layout-top-check layout-top-design-check
+.PHONY: layout-top-views layout-top-cts layout-top-route layout-top-final layout-top-picture
 
 # Floorplan, with the partition's abstract
 layout-top-floorplan: layout-channel-abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SETTINGS)
@@ -36,3 +37,49 @@ layout-top-report:
 	SDC_MODE=func LAYOUT_DB=$(TOP_RESULTS)/3_5_place_dp.odb LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS="$(TOP_LIBS)" \
 	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/report_placement.tcl > $(TOP_WORK)/reports/placement.rpt
 	sed -n '/^== Area/,/^== Worst/p' $(TOP_WORK)/reports/placement.rpt
+
+# Partition views for the clock tree and after
+export CHANNEL_FAST_LIB CHANNEL_GDS
+
+layout-top-views:
+	@for view in $(CHANNEL_LEF) $(CHANNEL_LIB) $(CHANNEL_FAST_LIB); do \
+	  test -f $$view || { echo "layout: no partition view $$view"; exit 1; }; \
+	done
+
+# Clock tree
+TOP_CTS_SETTINGS := $(TOP_RESULTS)/.4_1_cts.settings
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),4_1_cts,\
+  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,cts.mk cts_prepare.tcl cts_finish.tcl clock_tree.tcl clock_report.tcl channel_ports.tcl timing_modes.tcl)))
+
+layout-top-cts: layout-top-place layout-top-views $(TOP_CTS_SETTINGS)
+	$(call layout_flow,rob_top) cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/4_cts.def
+
+# Routing and fill
+TOP_ROUTE_SETTINGS := $(TOP_RESULTS)/.5_1_grt.settings
+$(eval $(call layout_settings,rob_top,$(TOP_RESULTS),5_1_grt,\
+  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,route.mk route_prepare.tcl route_repair.tcl route_restore.tcl channel_ports.tcl timing_modes.tcl)))
+
+layout-top-route: layout-top-cts $(TOP_ROUTE_SETTINGS)
+	$(call layout_flow,rob_top) route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_route.def
+
+# Final database, reports and GDS with the partitions merged in
+# The flow tracks the final report by its log, so a changed setting
+# removes that log and the GDS.
+TOP_FINISH_SETTINGS := $(TOP_RESULTS)/.6_report.settings
+$(TOP_FINISH_SETTINGS): $(LAYOUT_FLOW_DIR)/rob_top/finish.mk $(LAYOUT_FLOW_DIR)/rob_top/clock_report.tcl
+	@rm -f $(TOP_WORK)/logs/asap7/rob_top/base/6_report.log $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	@touch $@
+	@echo "layout: rob_top restarts at 6_report"
+
+layout-top-final: layout-top-route $(TOP_FINISH_SETTINGS)
+	@test -f $(CHANNEL_GDS) || { echo "layout: no partition GDS $(CHANNEL_GDS)"; exit 1; }
+	$(call layout_flow,rob_top) finish
+
+# Picture of the routed top
+layout-top-picture:
+	mkdir -p $(LAYOUT_PICTURES)
+	LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_WIDTH=1600 \
+	  LAYOUT_PNG=$(LAYOUT_PICTURES)/rob_top_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(LAYOUT_FLOW_DIR)/picture.tcl

@@ -25,6 +25,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Join the M7 straps to the partitions' M6 pins
-define_pdn_grid -name partitions -macro -cells {rob_channel} -voltage_domains CORE
+# Join the M7 straps to the partitions' M6 pins. The core's M5 and M6
+# straps stop 1 um above each partition, where its upper pins leave on M5
+# and the top's wires need the room.
+define_pdn_grid -name partitions -macro -cells {rob_channel} -voltage_domains CORE -halo {0 0 0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}

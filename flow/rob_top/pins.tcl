@@ -8,7 +8,8 @@ set width [expr {double([[$block getDieArea] xMax]) / $micron}]
 set height [expr {double([[$block getDieArea] yMax]) / $micron}]
 set corner 2.0
 
-# Put each port that feeds a partition's bottom edge right under that pin
+# Put each port that feeds a partition's bottom edge right under that pin.
+# The shapes overlap, so no repair may put a cell between the two.
 set under 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -28,6 +29,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $micron}]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] \
       -pin_size [list [expr {double([$pin dx]) / $micron}] [expr {double([$pin dy]) / $micron}]]
+    set_dont_touch [get_nets [$net getName]]
     incr under
   }
 }
@@ -51,14 +53,17 @@ spread_pins [port_names {
   host_cpl_valid host_cpl_ready host_cpl_last host_cpl_error host_cpl_stream host_cpl_tag host_cpl_data
 }] top M5 [expr {$keepout_right + 1.5}] [expr {$width - $corner}]
 
-# Place the port clock and reset at the middle of the upper edge
-spread_pins {clk_port rst_port_n} top M5 [expr {$middle - 0.5}] [expr {$middle + 0.5}]
+# Place the port clock, its scan clock and the port reset at the middle of
+# the upper edge. scan_clk feeds the same mux as clk_port, which stands in
+# the middle of the registers. From the left edge it crossed 170 um to the
+# mux as a data net, since the tree is built for the func clocks alone.
+spread_pins {clk_port scan_clk rst_port_n} top M5 [expr {$middle - 0.75}] [expr {$middle + 0.75}]
 
 # Enter the ring and the scan chains at the upper left and leave at the upper right
 set side_low [expr {0.62 * $height}]
 set side_high [expr {$height - $corner}]
 spread_pins [port_names {
-  scan_clk scan_mode scan_enable scan_in clk_ring rst_ring_n ring_in_valid ring_in_data
+  scan_mode scan_enable scan_in clk_ring rst_ring_n ring_in_valid ring_in_data
 }] left M4 $side_low $side_high
 spread_pins [port_names {scan_out ring_out_valid ring_out_data}] right M4 $side_low $side_high
 

@@ -1,0 +1,35 @@
+# Top clock tree settings
+
+# Hooks
+# Timing repair waits for the POST_CTS hook, which first taps the macros
+# from the tree and times the constraints against it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LAYOUT_FLOW_DIR)/rob_top/cts_prepare.tcl
+export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/rob_top/cts_finish.tcl
+export TOP_CONSTRAINTS = $(RESULTS_DIR)/1_2_yosys.sdc
+export TOP_PORT_CLOCK = clk_port
+export CHANNEL_MASTER = rob_channel
+
+# Tree cells
+# LVT buffers took the tree from 450 to 325 ps at the slow corner, with the
+# same 35 ps of skew at the registers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# Taps
+# The memories take the clock 60 ps ahead of the registers that drive
+# their inputs, which covers most of their 50 ps input hold. The partitions
+# take it ahead of their neighbours by their own tree's latency, which the
+# partition's view and reports give: 200 to 235 ps of clock-tree path in the
+# slow view, and a mean register arrival of 222 ps in its sign-off (r05).
+export MEMORY_CLOCK_LEAD = 60
+export CHANNEL_CLOCK_LATENCY ?= 220
+
+# Each tap has a buffer of its own beside its macro pin, small because it
+# drives that one pin, and LVT like the tree. The partitions' feed and the
+# balancing steps at the root drive wires across half the die.
+export CLOCK_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_FEED_BUFFER = BUFx16f_ASAP7_75t_L
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 5

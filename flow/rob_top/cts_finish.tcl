@@ -1,0 +1,136 @@
+# Top clock tree completion
+
+source $::env(LAYOUT_FLOW_DIR)/rob_top/clock_tree.tcl
+set block [ord::get_db_block]
+set clock $::env(TOP_PORT_CLOCK)
+set scene [lindex $::env(CORNERS) 0]
+set root $::clock_root_net
+set kept {}
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Sort the held pins into partitions and memories
+set partition_pins {}
+set memory_pins {}
+foreach entry $::held_clock_pins {
+  set pin [lindex $entry 0]
+  if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq $::env(CHANNEL_MASTER)} {
+    lappend partition_pins $pin
+  } else {
+    lappend memory_pins $pin
+  }
+}
+
+# Feed the partitions from the root through a buffer beside it, each pin
+# through a tap buffer of its own. They must take the clock ahead of the
+# registers that feed them by the partition's own tree latency.
+set partition_registers {}
+foreach pin $partition_pins {
+  set partition_registers [concat $partition_registers [feeding_registers $pin]]
+}
+set feed_nets {}
+if {[llength $partition_pins]} {
+  set root_place [pin_place [net_driver $root]]
+  foreach pin $partition_pins {
+    [$block findITerm $pin] connect [$block findNet $root]
+  }
+  set feed [buffer_loads $partition_pins $::env(CLOCK_FEED_BUFFER) $root_place clock_feed]
+  lappend kept $feed
+  foreach pin $partition_pins {
+    lappend kept [add_tap_buffer $pin $::env(CLOCK_TAP_BUFFER)]
+  }
+  set feed_net [[[[$block findInst $feed] findITerm Y] getNet] getName]
+  lappend feed_nets $feed_net
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance the feed against the register tree, one buffer at a time in
+# front of whichever side comes early, until they meet within 10 ps or
+# the early side turns late
+if {[llength $partition_pins]} {
+  set step 0
+  while {1} {
+    set target [expr {[reached_mean $partition_registers $clock $scene] - $::env(CHANNEL_CLOCK_LATENCY)}]
+    set reached [reached_mean $partition_pins $clock $scene]
+    set early [expr {$reached < $target ? "feed" : "tree"}]
+    puts [format "clock feed: partitions at %6.1f, target %6.1f" $reached $target]
+    if {abs($reached - $target) <= 10 || ($step > 0 && $early ne $last) || $step >= 16} {
+      break
+    }
+    set name clock_balance_$step
+    if {$early eq "feed"} {
+      lappend kept [buffer_loads [net_loads $feed_net] $::env(CLOCK_FEED_BUFFER) $root_place $name]
+      set feed_net [[[[$block findInst [lindex $kept end]] findITerm Y] getNet] getName]
+      lappend feed_nets $feed_net
+    } else {
+      set loads [lsearch -all -inline -not -glob [net_loads $root] clock_feed*]
+      lappend kept [buffer_loads $loads $::env(CLOCK_FEED_BUFFER) $root_place $name]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set last $early
+    incr step
+  }
+}
+
+# Rank the register tree's nets by the arrival at their drivers. The root
+# net is left out, since its driver is the scan mux, and so are the
+# partitions' feed and the taps.
+set candidates {}
+foreach entry [tree_nets $root] {
+  lassign $entry net driver
+  if {$net eq $root || $net in $feed_nets || [string match clock_tap* $net]} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins $driver] $clock $scene]
+  if {$arrival ne ""} {
+    lappend candidates [list $net $driver $arrival]
+  }
+}
+puts "clock taps: [llength $candidates] tree nets to tap from"
+
+# Tap each memory clock pin ahead of the registers that feed it, through a
+# buffer of its own so that no tree net takes the macro's wire as load.
+# Targets are set before any tap is made.
+set plan {}
+foreach pin $memory_pins {
+  set registers [feeding_registers $pin]
+  set mean [mean_arrival $registers $clock $scene]
+  if {$mean eq ""} {
+    error "clock taps: no timed register feeds $pin"
+  }
+  set target [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
+  lappend plan [list $pin [llength $registers] $mean $target]
+}
+set taps {}
+foreach entry $plan {
+  lassign $entry pin count mean target
+  [$block findITerm $pin] connect [$block findNet [lindex [rank_taps $pin $candidates $target 35] 0 0]]
+  lappend taps [add_tap_buffer $pin $::env(CLOCK_TAP_BUFFER)]
+}
+detailed_placement
+foreach entry $plan buffer $taps {
+  lassign $entry pin count mean target
+  lassign [tap_pin $pin $buffer $candidates $target $clock $scene] net reached
+  puts [format "clock taps: %-26s on %-26s %5d registers at %6.1f, target %6.1f, reached %6.1f" \
+    $pin $net $count $mean $target $reached]
+}
+
+# Keep the feed and the taps as built through the repairs
+foreach buffer [concat $kept $taps] {
+  set_dont_touch [get_cells $buffer]
+}
+
+# Time both modes against the built tree
+source $::env(LAYOUT_FLOW_DIR)/rob_top/timing_modes.tcl
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+source $::env(LAYOUT_FLOW_DIR)/rob_top/clock_report.tcl
