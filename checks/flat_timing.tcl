@@ -56,6 +56,25 @@ if {$mode eq "func"} {
   puts "flat: [llength $crossings] crossing exceptions of the partition, $applied applied over the copies"
 }
 
+# Hold the partitions' deselected clock pins in shift mode
+# In shift mode every partition mux selects its scan_clk pin, while the top's
+# muxes bring scan_clk to the functional clock pins too. The muxes are built
+# with a consensus term, through which the timer would take a second, later
+# clock arrival that can never make an edge. The partition's own shift-mode
+# constraints hold these pins at 0, and so does this session.
+if {$mode eq "shift"} {
+  foreach partition $partitions {
+    foreach name {clk_port clk_mc clk_ring} {
+      set pin [get_pins $partition/$name]
+      if {[llength $pin] != 1} {
+        error "flat: no pin $partition/$name to hold in shift mode"
+      }
+      set_case_analysis 0 $pin
+    }
+  }
+  puts "flat: functional clock pins of [llength $partitions] partitions held at 0 in shift mode"
+}
+
 # Sort the registers by level
 set partition_registers [dict create]
 foreach partition $partitions {
