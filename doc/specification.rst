@@ -489,10 +489,12 @@ of the final netlists and checks it at ``scan_out``.
 Physical plan
 -------------
 
-The die is 338 x 200 um, set from the first synthesis. The four partitions
+The die is 348 x 214.24 um, set from the routed partition and the routes
+that must pass beside the keep-out (runs r06 and r07). The four partitions
 abut the bottom edge in channel order, each 77.6 x 108.3 um (58%
 utilization in the routed partition at ``CROSSING_DEPTH`` 10, 1.4 times as
-tall as wide), at most 12 um apart, with ``mc_*`` pins on their bottom edge over the matching ``mcK_*`` die pins, ``top_*`` pins on
+tall as wide), 11.79 um apart, with ``mc_*`` pins on their bottom edge
+over the matching ``mcK_*`` die pins, ``top_*`` pins on
 their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
 Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the
 ``clk_port`` half above them.
@@ -537,6 +539,27 @@ hold is repaired as well. Hold is repaired to 5 ps everywhere and to 20 ps on
 the ``top_`` and ``mc_`` ports, because the top's tree and the partition's
 tree differ in latency across corners.
 
+At the top, one ``clk_port`` tree of LVT buffers starts at the scan mux,
+which is placed in the middle of the registers, with clock wires estimated
+on M5. The memories and partitions are taken off the net while the tree is
+built, because the tree builder would otherwise give them a macro tree of
+their own, and each of their clock pins then gets a tap buffer. Every memory
+pin is tapped from the tree net that brings its clock 60 ps ahead of the
+registers that drive its inputs, which covers its 50 ps input hold. The
+partitions are fed from the root through one feed buffer, and the register
+tree is delayed one root buffer at a time until the partitions' pins lead
+the registers by the partition's own tree latency (220 ps at SS). The top's
+registers then see ``clk_port`` at 414 to 478 ps at SS, and the partitions'
+registers at about the same time, so the insertion through the hierarchy is
+442 ps at most and the skew 59 ps (flat timing, run r07). Repair after the
+tree and after global routing sees both modes at both corners. The stock
+design repair after global routing is left off, because it buffered nets over
+the partitions against crosstalk until global routing overflowed. Signal
+routing uses M2 to M7. Over the banks and the keep-out only M6 crosses the
+die, so the band above the banks is 40 um tall. The channel ports join their
+partition pins by overlap at the die's lower edge, are lifted while the
+router runs, and are put back before fill.
+
 Sizes
 -----
 
@@ -552,17 +575,20 @@ synthesis so that placed cells per partition come nearest 24,000 (run r01 in
    * - Level
      - Synthesized cells
      - Flops
-     - Placed cells (before the clock tree)
+     - Placed cells (run r03, before the clock tree)
+     - Routed cells (runs r05, r07)
      - Planned placed cells
    * - rob_channel at ``CROSSING_DEPTH`` 10
      - 19,744
      - 8,343
      - 22,266
+     - 25,289
      - 24,000
    * - rob_top, partitions excluded
-     - 55,294
-     - 18,144
+     - 55,611
+     - 18,146
      - 69,656
+     - 75,571
      - 78,000 (corrected from 15,500)
 
 The top's planned size is corrected to 78,000 placed cells (69,656 before the clock tree, plus about 10% for the tree and hold buffers), because the
@@ -576,10 +602,23 @@ or cut to move the count. The sign-off's size check, whose locked ceiling
 (31,000) follows the old estimate, stays open.
 
 The main margins are these. The partition's core is sized from its
-synthesized area so that it lands at 58% after scan swap, taps and repair,
-which add about 21% to the cell area. The top's die is 338 x 200 um: four
-partitions of 74.4 um with three 12 um channels take 334 um, and the band
-above them holds the banks, their logic columns and the 25 x 25 um keep-out.
+synthesized area so that it lands at 58% once routed, after scan swap, taps,
+the clock trees and the hold and port buffers, which add about 32% to the
+cell area. The top's die is 348 x 214.24 um: four
+partitions of 77.6 um with three 11.79 um channels take 346 um, and the band
+above them holds the banks, their logic columns and the 25 x 25 um keep-out,
+with 40 um above the banks for the routes that cross the die there.
 The partition's ``top_*`` ports get half of the ``clk_port`` period each
 side (470 ps), and its ``mc_*`` ports the top's 560 ps plus 25 ps for the top's
 port buffer and wire (``doc/constraints.rst``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f0fe834``, after the changes that the scan
+chains, the clock trees, routing and the sign-off runs called for: control
+flags of the completion port that were unknown after reset, requests that
+waited through a channel reset, and a decode that spread unknown values in
+four-state simulation. Coverage over all testbench runs is 99.9% of lines and
+99.6% of branches. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded in ``runs/``.

@@ -91,3 +91,21 @@ corner.
      - 0
      - 0 judged, 0 router violations
      - 4,718 (cells), 58.2% utilization
+   * - r06
+     - rob_top, placed partition views, 338 x 200 and 338 x 210 um
+     - detailed route (r12 to r15)
+     - +2.4 to +56.8 (after the tree)
+     - 0
+     - -9.8 to -225
+     - 1,268 at best 282
+     - 1,861 down to 79
+     - 12,054 (cells, r15)
+   * - r07
+     - rob_top, routed partition views, 348 x 214.24 um
+     - GDS, whole sign-off (timing not run)
+     - +2.4 (router's extraction), -11.0 (flat)
+     - 0
+     - -168 at mcK_* (router), +1.5 func and -80.0 shift (flat)
+     - 68
+     - 8 router shorts on rst_mcK_n
+     - 12,283 (cells)
