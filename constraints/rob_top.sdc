@@ -123,9 +123,13 @@ if {$sdc_mode eq "func"} {
     # Cut scan_out, which the interface leaves unspecified outside shift mode.
     set_false_path -to [get_ports scan_out]
     # Bound the chain's hop from the clk_ring tree's lockup latch to a clk_port flop's scan input, and drop
-    # its hold. It carries nothing while scan_enable is held 0, which the equivalence check proves.
-    set_max_delay 941 -ignore_clock_latency -from [get_cells scan_lockup_*] -to [get_clocks clk_port]
-    set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk_port]
+    # its hold. It carries nothing while scan_enable is held 0, which the equivalence check proves. Before the
+    # top's own chains are stitched, scan_in reaches only the partitions, and there is no latch yet.
+    set lockups [get_cells -quiet scan_lockup_*]
+    if {[llength $lockups]} {
+      set_max_delay 941 -ignore_clock_latency -from $lockups -to [get_clocks clk_port]
+      set_false_path -hold -from $lockups -to [get_clocks clk_port]
+    }
   }
 
 } else {
