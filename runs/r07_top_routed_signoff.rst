@@ -32,8 +32,10 @@ netlist is that of the RTL frozen at ``f0fe834``.
        partitions -168 ps (SS) and -143 ps (FF); IR drop 0.68% VDD and
        0.88% VSS
 
-The whole ``signoff run signoff/rob_top.toml`` ran on this layout. Lock,
-design, bench, coverage, placement, grid and macros passed. Parasitics,
+The whole ``signoff run signoff/rob_top.toml`` ran on this layout and gave
+SIGNOFF FAIL. Lock, design, bench, coverage, placement, grid, macros, gate
+simulation (22 of 22), mutants, DRC (all 154 windows, in 79 minutes) and the
+level check passed, and size stayed open. Parasitics,
 slack, clocks, electrical, sdc, exceptions, constrained, corners, power and
 ir did not run, because extraction stops on the four ``rst_mcK_n`` nets::
 
@@ -51,7 +53,10 @@ the channel, with its die pin in the channel, which needs a new partition
 layout and sign-off, and was not done in this run. Structure, crossings and
 the equivalence checks failed only for want of entries that the
 configuration now has (the lockup latch, four unread inputs, the crossings
-and the inserted scan), and were run again with them.
+and the inserted scan). Run again with them (``--only
+structure,crossings,equiv,rtl``), all four passed. The record check found
+no row for the top in ``runs/signoff.csv``, and none is written until its
+timing checks run.
 
 The project's own checks (``make signoff-own``) ran on the partition's
 sign-off netlist and parasitics and on the top's routed netlist with the
