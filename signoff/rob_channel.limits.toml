@@ -33,3 +33,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the routed partition at 58% utilization (77.6 x 108.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8500

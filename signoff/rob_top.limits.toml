@@ -1,7 +1,7 @@
 # rob_top: the top level, with four rob_channel partitions and five memory macros
 kind = "block"
 kit = "asap7"
-cells = 31000                  # ceiling: twice the top's own estimate of 15,500
+cells = 78000                  # the top's planned placed cells, corrected from 15,500 after the first synthesis
 
 [limits]
 ir_drop_pct = 2.0              # 3% per rail, shared: 2% at the top, 1% in the partition
@@ -79,3 +79,8 @@ max = 2.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: four 58% partitions with 11.79 um channels, and the band above them (348 x 214.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 75000
