@@ -31,9 +31,9 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   # Keep the scan flops and the clock gates' test pins functional
   set_case_analysis 0 [get_ports scan_enable]
-  # Hold scan_clk, which reaches only the deselected side of the clock muxes here and in the partitions.
-  # Synthesis builds each mux with a consensus term, through which the deselected clock would otherwise
-  # still reach the clock network.
+  # Hold scan_clk, which reaches only the deselected side of this level's clock muxes. Synthesis builds
+  # each mux with a consensus term, through which the deselected clock would otherwise still reach the clock
+  # network. The partitions' scan_clk pins take the port clock after its mux.
   set_case_analysis 0 [get_ports scan_clk]
 } else {
   # Select scan_clk at every rob_clock_mux, here and in the partitions

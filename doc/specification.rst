@@ -190,7 +190,7 @@ Two fetchers, one for each half, then fill the slot:
 
 A bank read that meets a write of the owner partition in the same cycle loses
 the first time. After one loss it wins, unless the owner's return buffer
-holds more than one half-line, in which case the write still wins. With that
+holds more than two half-lines, in which case the write still wins. With that
 rule a return buffer never holds more than four half-lines.
 
 Completion beats leave through a two-entry output buffer, the port register

@@ -258,7 +258,9 @@ module rob_return_crossbar (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       buffer_full[p] = &entry_held[p];
-      buffer_low[p]  = ($countones(entry_held[p]) <= 1);
+      // Let a retried read win over an owner holding two half-lines as well. With a limit of one, a read
+      // could lose to several owners in turn and empty the completion port.
+      buffer_low[p]  = ($countones(entry_held[p]) <= 2);
       lowest_free[p] = '0;
       for (int i = 3; i >= 0; i--) begin
         if (!entry_held[p][i]) begin
