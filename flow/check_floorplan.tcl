@@ -522,7 +522,7 @@ if {$level eq "rob_channel"} {
   set middle [expr {($die_x0 + $die_x1) / 2}]
   check_side controller mc_* bottom
   check_side controller_clock clk_mc bottom
-  check_side controller_reset rst_mc_n bottom
+  check_side controller_reset rst_mc_n top $die_x0 [expr {$die_x0 + 0.05 * $die_width}]
   check_side top_facing top_* top
   check_side port_clock clk_port top [expr {$middle - 0.1 * $die_width}] [expr {$middle + 0.1 * $die_width}]
   check_side port_reset rst_port_n top
@@ -530,6 +530,7 @@ if {$level eq "rob_channel"} {
   check_side ring_out ring_out_* right
   check_side ring_clock clk_ring top
   check_side scan scan_* top
+  check_side scan_clock scan_clk top [expr {$middle - 0.1 * $die_width}] [expr {$middle + 0.1 * $die_width}]
   check_supply_pins M6
   result [expr {[llength $macros] == 0}] macros "[llength $macros] macros in the partition"
 } else {
@@ -640,7 +641,7 @@ if {$level eq "rob_channel"} {
     set faults {}
     set count 0
     foreach bterm [$block getBTerms] {
-      if {![regexp "^(mc${k}_.*|clk_mc$k|rst_mc${k}_n)\$" [$bterm getName]]} {
+      if {![regexp "^(mc${k}_.*|clk_mc$k)\$" [$bterm getName]]} {
         continue
       }
       incr count
@@ -660,6 +661,71 @@ if {$level eq "rob_channel"} {
     result [expr {$count > 0 && [llength $faults] == 0}] under_channel$k \
       "$count ports, [llength $faults] not right under their u_channel$k pin [lrange $faults 0 3]"
   }
+
+  # Check each channel reset in a channel beside its partition
+  foreach k {0 1 2 3} {
+    set gap [expr {$k == 0 ? 1 : $k}]
+    set left [macro_named u_channel[expr {$gap - 1}]]
+    set right [macro_named u_channel$gap]
+    if {[llength $left] == 1 && [llength $right] == 1} {
+      check_side channel_reset$k rst_mc${k}_n bottom [lindex [box_um [$left getBBox]] 2] [lindex [box_um [$right getBBox]] 0]
+    } else {
+      result 0 channel_reset$k "no partitions around the channel for rst_mc${k}_n"
+    }
+  }
+
+  # Check that a port on a partition pin feeds nothing else, since the
+  # overlap leaves no room for a branch, and that it lies on no pin of
+  # another net
+  set partition_pins [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "rob_channel"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [box_um [$iterm getBBox]]
+      dict lappend partition_pins [expr {int([lindex $pin 0])}] [list $pin [[$iterm getNet] getName]]
+    }
+  }
+  set shared {}
+  set shorted {}
+  set abutted 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+      continue
+    }
+    set port [box_um [$bterm getBBox]]
+    set on_pin 0
+    for {set column [expr {int([lindex $port 0]) - 1}]} {$column <= int([lindex $port 2])} {incr column} {
+      if {![dict exists $partition_pins $column]} {
+        continue
+      }
+      foreach entry [dict get $partition_pins $column] {
+        lassign $entry pin pin_net
+        if {![overlaps $port $pin]} {
+          continue
+        }
+        if {$pin_net ne [$net getName]} {
+          lappend shorted "[$bterm getName] on $pin_net"
+        } else {
+          set on_pin 1
+        }
+      }
+    }
+    if {$on_pin} {
+      incr abutted
+      if {[llength [$net getITerms]] != 1} {
+        lappend shared "[$bterm getName] ([llength [$net getITerms]] pins)"
+      }
+    }
+  }
+  result [expr {$abutted > 0 && [llength $shared] == 0 && [llength $shorted] == 0}] abutted_ports \
+    "$abutted ports on partition pins, [llength $shared] with other loads [lrange $shared 0 3], [llength $shorted] on another net's pin [lrange $shorted 0 3]"
+
   check_side requests host_req_* top $die_x0 $keepout_x0
   check_side writebacks wb_* top $die_x0 $keepout_x0
   check_side completions host_cpl_* top $keepout_x1 $die_x1

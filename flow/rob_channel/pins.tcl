@@ -15,7 +15,7 @@ set upper [port_names {
   top_wdata_valid top_wdata_credit top_wdata_data
   top_ret_valid top_ret_tag top_ret_beat top_ret_last top_ret_data top_ret_idle
   top_wack_valid top_wack_entry
-  scan_clk scan_mode scan_enable scan_in scan_out
+  scan_mode scan_enable scan_in scan_out
 }]
 set lower [port_names {
   mc_cmd_valid mc_cmd_ready mc_cmd_write mc_cmd_id mc_cmd_line
@@ -24,11 +24,20 @@ set lower [port_names {
   mc_wack_valid mc_wack_id
 }]
 
-# Put each clock and its reset in the middle of its edge
+# Put each clock and its reset in the middle of its edge, and scan_clk
+# beside clk_port. The top feeds both from one tap of its port clock, so
+# the trees must be reached in the same time from either pin. From the end
+# of the edge scan_clk came 53 ps later (run r05).
 set middle [expr {[llength $upper] / 2}]
-set upper [linsert $upper $middle clk_port rst_port_n]
+set upper [linsert $upper $middle scan_clk clk_port rst_port_n]
 set middle [expr {[llength $lower] / 2}]
-set lower [linsert $lower $middle clk_mc rst_mc_n]
+set lower [linsert $lower $middle clk_mc]
+
+# Put rst_mc_n at the upper left corner. The top feeds it from a die pin in
+# the channel to the left, whose route also reaches the top's own reset
+# synchronizer for that channel. On the lower edge the die pin lay on the
+# partition pin, with no room for the branch to the top (run r07).
+set upper [linsert $upper 0 rst_mc_n]
 
 # Place the top-facing and controller-facing edges
 spread_pins $upper top M5 $corner [expr {$width - $corner}]

@@ -25,6 +25,9 @@ foreach bterm [$block getBTerms] {
     if {[$pin yMin] != [[$inst getBBox] yMin]} {
       continue
     }
+    if {[llength [$net getITerms]] != 1} {
+      error "pin plan: [$bterm getName] would lie on a pin of [$inst getName], but its net has [llength [$net getITerms]] loads"
+    }
     set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $micron}]
     set y [expr {double([$pin yMin] + [$pin yMax]) / 2 / $micron}]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] \
@@ -34,6 +37,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "pin plan: $under ports under the partitions"
+
+# Put each channel reset in the channel left of its partition, or right of
+# u_channel0, on the lower edge. Its route runs up the channel to the
+# partition's rst_mc_n pin at the upper left corner and on to the top's own
+# synchronizer.
+proc channel_box {k} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[[ord::get_db_block] findInst u_channel$k] getBBox]
+  return [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+}
+foreach k {0 1 2 3} {
+  if {$k == 0} {
+    set gap_left [lindex [channel_box 0] 1]
+    set gap_right [lindex [channel_box 1] 0]
+    set x [expr {$gap_left + 0.3 * ($gap_right - $gap_left)}]
+  } else {
+    set gap_left [lindex [channel_box [expr {$k - 1}]] 1]
+    set gap_right [lindex [channel_box $k] 0]
+    set x [expr {$gap_left + 0.7 * ($gap_right - $gap_left)}]
+  }
+  place_pin -pin_name rst_mc${k}_n -layer M5 -location [list $x 0] -force_to_die_boundary
+}
 
 # Find the keep-out, which splits the upper edge
 set keepout [lindex [$block getBlockages] 0]
