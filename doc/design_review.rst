@@ -151,3 +151,235 @@ it. The bench runs are named by their plusargs (``test=...``) in
        issued before it is answered after it; errored tags are also held
        until the partition's return path is empty.
      - bench ``test=reset_channel`` (controller model resets with its channel)
+
+Channel reset pins and partition scan clock
+-------------------------------------------
+
+The first full pass changed two parts of the plan, and the change was
+reviewed in the same way before layout. The partition's ``rst_mc_n`` pin
+moves to the left end of its upper edge, and each ``rst_mcK_n`` die pin moves
+into a channel at the lower edge (``rst_mc0_n`` at 30% of the gap right of
+``u_channel0``, the others at 70% of the gap left of their partition). Each
+partition's ``scan_clk`` pin takes ``port_clock`` and is tapped from the
+partitions' feed like its ``clk_port`` pin. The rows below give each case,
+whether the change breaks it, and what covers it. The last column names what
+was run for this review, or says that the run is still to come.
+
+Figures on arrival come from a flat session on the routed partition's netlist
+and parasitics at SS, linked into an earlier routed top netlist. From its
+``clk_port`` pin the partition's top-facing registers are reached in 207 ps
+in func mode. From its ``scan_clk`` pin they are reached in 260 ps in shift
+mode (every ``clk_port`` and ``clk_mc`` register in 255 to 280 ps, the ring
+registers in 186 ps), because ``scan_clk`` enters at the right end of the
+upper edge through a port buffer and runs about 36 um to the muxes. The top's
+ring registers see ``scan_clk`` at 219 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Covered by run
+   * - P1
+     - The partition's floorplan check still requires ``rst_mc_n`` on the
+       lower edge (``pins_controller_reset``). It fails on the new partition
+       placement, and CI fails with it.
+     - serious
+     - Check ``rst_mc_n`` on the upper edge within the left corner, where
+       the pin plan puts it.
+     - floorplan check of ``rob_channel``
+     - to be run
+   * - P2
+     - In func mode the partitions' ``scan_clk`` pins carry ``clk_port``.
+       Each partition mux is an ``OA222x2`` whose consensus pair
+       (``clk_scan`` or ``clk_func``) the timer does not cut by
+       ``scan_mode`` at 0, so in flat timing ``clk_port`` reaches the
+       ``clk_mc`` and ``clk_ring`` trees of every copy. The ``clk_mc`` half
+       is then timed as ``clk_port`` logic at 941 ps too, and the crossing
+       FIFOs as ``clk_port`` to ``clk_port`` paths with up to 80 ps between
+       the trees. The same
+       effect gave -204.5 ps in shift mode in run r07.
+     - serious
+     - Hold each partition's ``scan_clk`` pin at 0 in the func flat session,
+       as the partition's own func constraints do. The reason is that the
+       consensus pair is logically redundant, so the pin can make no edge at
+       the mux output.
+     - flat timing, func, SS, TT and FF
+     - to be run
+   * - P3
+     - One lead does not suit both pins. With both taps balanced to the
+       220 ps lead, the partitions' registers come 35 to 60 ps after the
+       top's mean in shift mode (up to 75 ps after the top's earliest), so paths
+       from the top into the partitions turn into shift-mode hold paths of
+       about the size that the change was meant to remove, in the other
+       direction.
+     - serious
+     - Place the partition's ``scan_clk`` pin beside ``clk_port``, which the
+       new partition layout for P1 allows, so that both pins reach the muxes
+       alike. Otherwise the ``scan_clk`` taps need their own lead from a
+       separate feed, since a tap buffer alone cannot add 40 ps of lead.
+     - flat timing, shift, paths across the boundary
+     - arrival figures above; flat timing to be run
+   * - P4
+     - The ``clk_mc`` half moves with the same feed, from about 30 ps before
+       the top's mean arrival in shift mode to about 45 ps after it. Hold on
+       the ``mcK_*`` inputs (minimum delay 0 from that mean) then falls short
+       by about that much. These die pins lie on the partition's pins, so no
+       buffer can go between, and the top's sign-off cannot see the paths,
+       because the partition's view times ``mc_*`` from ``clk_mc``, which is
+       held at 0 in shift mode.
+     - moderate
+     - Count the partition's shift-mode ``mc_*`` budgets from the top's
+       mean arrival (an input minimum delay of the measured offset) and
+       repair their hold inside the partition. P3's fix shrinks the offset
+       but does not remove it.
+     - flat timing, shift, port paths
+     - to be run
+   * - P5
+     - The hop from the top's ring node to ``u_channel0`` (``ring_data[0]``,
+       ``ring_valid[0]``) in shift mode. Its launch stays at about 219 ps,
+       while the partition's ring registers move from about 330 ps to about
+       400 ps, so the nine bits need about 190 ps of hold delay instead of
+       110 ps. The hops between partitions get better, since the old
+       ``scan_clk`` net reached ``u_channel0`` at 143 ps and ``u_channel1``
+       at 228 ps, while the taps meet within 10 ps.
+     - moderate
+     - Accept the repair on these nine top nets, which can take buffers, and
+       watch the hold-buffer share. The top's ring tree is too small to
+       delay on its own.
+     - flat timing, shift; hold-buffer check
+     - to be run
+   * - P6
+     - The corrected plan asks for a side pin beside the channel, and the
+       change uses the upper edge. This suits ``u_channel1`` to
+       ``u_channel3``, but the left side of ``u_channel0`` faces the die edge
+       at about 1 um, so ``rst_mc0_n`` comes up the gap on the right and
+       crosses the whole upper edge of ``u_channel0`` (about 78 um) above its
+       ``top_*`` pins and the capture strip. The specification's physical
+       plan, the README's known weaknesses, the constraints page and the
+       top's comment on ``scan_clk`` ("here and in the partitions") no longer
+       describe the design.
+     - moderate
+     - Keep the upper edge, which routes (P7), and bring the documents and
+       comments in line with it.
+     - review of the documents; global route overflow at the top
+     - to be run
+   * - P7
+     - Routing in the channels. ``rst_mcK_n`` runs up the 11.79 um channel
+       on M5, the ring crosses it on M4 at 62 to 72% of the partition's
+       height, and the top's straps are on M7 (M5 only over the SRAMs). Two
+       resets share the gap between ``u_channel0`` and ``u_channel1``, 3.5 and
+       8.3 um from its left side, and turn away from each other at its top.
+       The new die pins overlap no partition pin, so the routing step no
+       longer lifts them.
+     - holds
+     - The wires cross on different layers, and M5 is free in the channels.
+     - detailed route, LVS and extraction of the top (the ODB-0420 stop is
+       gone)
+     - to be run
+   * - P8
+     - Reset timing and the interface rules. ``rst_mcK_n`` stays
+       asynchronous, at least 10 ns long and synchronized at both levels.
+       The route to the corner of ``u_channel0`` is about 200 um, and the
+       partition adds up to about 100 um to its ``clk_mc`` synchronizer.
+     - holds
+     - Those wires take tens of ps against the 941 ps bound of the reset
+       exception, and any difference in release between the levels is far
+       below the eight cycles that the partition waits before it returns
+       credits.
+     - bench ``test=reset_channel`` and ``test=reset_min``; sign-off slack at
+       both levels
+     - both bench runs pass on the changed RTL; slack to be run
+   * - P9
+     - A long route on a reset pin could break an antenna rule.
+     - holds
+     - ASAP7 has no antenna rules, so nothing beyond DRC judges the route.
+     - sign-off antenna check (not applicable)
+     - to be run
+   * - P10
+     - The new floorplan rules. ``abutted_ports`` looks only at partition
+       pins on the port's own net, so a port laid on a partition pin of
+       another net (a short) passes.
+     - minor
+     - Both rules work on their case: an earlier top DEF with ``rst_mc0_n``
+       put back on its partition pin fails ``abutted_ports`` ("1 with other
+       loads, rst_mc0_n (2 pins)") and ``channel_reset0``. Flag an overlap
+       with a partition pin of any other net as well.
+     - floorplan check of ``rob_top``
+     - failing input run (both rules fail as they should); new placement to
+       be run
+   * - P11
+     - The taps. The tree preparation finds macro clock pins by the clocks
+       that reach them, so the ``scan_clk`` pins, which ``clk_port`` reaches
+       in func mode, are held off the tree and tapped from the feed without
+       a script change.
+     - holds
+     - The pins have no arcs in the partition's view, so they add no feeding
+       registers, and the balance averages all eight partition pins.
+     - the tree step's log (four more held clock pins than before)
+     - to be run
+   * - P12
+     - In func mode the scan input's level sets the drive of the mux's
+       consensus stack, so ``clk_port`` at that input moves the ``clk_mc``
+       and ``clk_ring`` edges by a few ps with its phase. The partition's
+       func constraints hold a pin at 0 that the top now drives.
+     - minor
+     - The mux output stays logically the func clock, with no glitch. The
+       jitter is far inside the 35 and 28 ps of setup uncertainty, and hold
+       is unaffected because every register behind a mux sees the same
+       edge. The four pins add a few tens of microwatts. The partition's
+       constraints must give P2's reason for the held pin.
+     - none (reasoned)
+     - not a run
+   * - P13
+     - Scan shift, capture and lockup latches. The partition's chains run
+       only between ``scan_in[4k+7:4k+4]`` and ``scan_out``, so no chain
+       crosses the boundary, and the lockup latches (two in the partition,
+       one at the top) stay as they are. In shift mode ``port_clock`` is
+       ``scan_clk``, so the partitions shift as before. Capture is not a
+       signed-off mode.
+     - holds
+     - Shift mode sees the same clock at every partition pin as before,
+       only later.
+     - scan shift simulation of the new netlists; bench ``test=reset_min``
+       (two entries into shift mode with every reset held)
+     - ``test=reset_min`` passes on the changed RTL; scan shift to be run
+   * - P14
+     - Four-state reset, equivalence, structure and crossings. The bench
+       drives ``scan_mode`` to 0 from time 0, so the partitions' muxes have
+       a known select. The top's ``scan_clk`` port still feeds its own two
+       muxes, so no input goes unread. The crossings check sees the
+       partitions as macros, and the partition's own check keeps its held
+       pin.
+     - holds
+     - The RTL change comes after the freeze, so it needs its record in
+       ``runs/`` and a new synthesis, which equivalence then proves.
+     - four-state reset simulation; sign-off structure, crossings and
+       equivalence
+     - to be run
+   * - P15
+     - Reordering each top chain's run by leaf clock buffer after the tree.
+       Done after the tree step's shift-mode hold repair, it leaves hold
+       buffers on hops that no longer exist. It could also end a chain on a
+       synchronizer's first stage.
+     - unsure
+     - Reorder before the repair, keep the rule on chain ends, and order the
+       leaf groups from later to earlier arrival so that hops between groups
+       are setup paths at 10 ns. Write the chain report again for the shift
+       simulation.
+     - hold-buffer check; scan shift simulation
+     - to be run
+   * - P16
+     - Integration of two copies on the die. The ``rst_mcK_n`` pins now lie
+       at the lower edge in the channel mouths between neighbouring
+       controllers, two of them between ``u_channel0`` and ``u_channel1``.
+     - unsure
+     - The chip floorplan must keep those mouths open for the reset routes
+       of both copies, mirrored or not. The hand-off LEF gives the positions,
+       and the interface page should say so.
+     - hand-off LEF
+     - to be run
