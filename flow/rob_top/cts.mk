@@ -32,4 +32,7 @@ export CLOCK_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 
 # Repair margins
+# Setup keeps 20 ps, since the router's extraction read +2.4 ps on clk_port
+# where repair had met 0 (run r07), and sign-off extracts the wires afresh.
 export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
