@@ -20,10 +20,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 # The memories take the clock 60 ps ahead of the registers that drive
 # their inputs, which covers most of their 50 ps input hold. The partitions
 # take it ahead of their neighbours by their own tree's latency, which the
-# partition's view and reports give: 200 to 235 ps of clock-tree path in the
-# slow view, and a mean register arrival of 222 ps in its sign-off (r05).
+# partition's view and reports give. In r05 the slow view's clock-tree paths
+# ran from 201 to 235 ps and the sign-off's mean register arrival was 222 ps.
+# In r08 the paths run from 182 to 212 ps, so the lead is 200 ps.
 export MEMORY_CLOCK_LEAD = 60
-export CHANNEL_CLOCK_LATENCY ?= 220
+export CHANNEL_CLOCK_LATENCY ?= 200
 
 # Each tap has a buffer of its own beside its macro pin, small because it
 # drives that one pin, and LVT like the tree. The partitions' feed and the
