@@ -124,6 +124,10 @@ foreach buffer [concat $kept $taps] {
   set_dont_touch [get_cells $buffer]
 }
 
+# Reorder the scan chains by clock leaf before hold repair, so that most
+# hops launch and capture on one leaf and need no hold buffers for its skew
+source $::env(LAYOUT_FLOW_DIR)/scan_reorder.tcl
+
 # Time both modes against the built tree
 source $::env(LAYOUT_FLOW_DIR)/rob_top/timing_modes.tcl
 estimate_parasitics -placement

@@ -49,7 +49,8 @@ layout-top-views:
 # Clock tree
 TOP_CTS_SETTINGS := $(TOP_RESULTS)/.4_1_cts.settings
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),4_1_cts,\
-  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,cts.mk cts_prepare.tcl cts_finish.tcl clock_tree.tcl clock_report.tcl channel_ports.tcl timing_modes.tcl)))
+  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,cts.mk cts_prepare.tcl cts_finish.tcl clock_tree.tcl clock_report.tcl channel_ports.tcl timing_modes.tcl) \
+  $(LAYOUT_FLOW_DIR)/scan_reorder.tcl))
 
 layout-top-cts: layout-top-place layout-top-views $(TOP_CTS_SETTINGS)
 	$(call layout_flow,rob_top) cts
