@@ -15,6 +15,8 @@ if {$sdc_mode eq "func"} {
   create_clock -name clk_port -period 941 [get_ports clk_port]
   foreach channel {0 1 2 3} {
     create_clock -name clk_mc$channel -period 1250 [get_ports clk_mc$channel]
+    # Time the channel ports against a virtual clock, whose latency is set below
+    create_clock -name clk_mc${channel}_mean -period 1250
   }
   create_clock -name clk_ring -period 10000 [get_ports clk_ring]
   set_clock_uncertainty -setup 28 [get_clocks {clk_port clk_ring}]
@@ -31,9 +33,9 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   # Keep the scan flops and the clock gates' test pins functional
   set_case_analysis 0 [get_ports scan_enable]
-  # Hold scan_clk, which reaches only the deselected side of this level's clock muxes. Synthesis builds
-  # each mux with a consensus term, through which the deselected clock would otherwise still reach the clock
-  # network. The partitions' scan_clk pins take the port clock after its mux.
+  # Hold scan_clk, which reaches only the deselected side of the clock muxes here and in the partitions.
+  # Synthesis builds each mux with a consensus term, through which the deselected clock would otherwise
+  # still reach the clock network.
   set_case_analysis 0 [get_ports scan_clk]
 } else {
   # Select scan_clk at every rob_clock_mux, here and in the partitions
@@ -76,12 +78,27 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$port_clock -min 0 [get_ports -filter "direction == output" wb_*]
 
   # Channel interfaces, clk_mc0 to clk_mc3
+  # Count these budgets from the mean arrival at the partition's registers, through a virtual clock with that
+  # latency. No register of the top is on a clk_mc clock, and where the partitions are read through their views,
+  # at_mean_arrival skips them as macros and would leave the budgets at the clock's ideal edge. There the arrival
+  # is the clock's latency at the partition's pin with the view's internal latency, midway between early and late.
   foreach channel {0 1 2 3} {
-    set mc_clock [at_mean_arrival clk_mc$channel]
-    set_input_delay {*}$mc_clock -max 560 [get_ports -filter "direction == input" mc${channel}_*]
-    set_input_delay {*}$mc_clock -min 0 [get_ports -filter "direction == input" mc${channel}_*]
-    set_output_delay {*}$mc_clock -max 560 [get_ports -filter "direction == output" mc${channel}_*]
-    set_output_delay {*}$mc_clock -min 0 [get_ports -filter "direction == output" mc${channel}_*]
+    set mc_latency [mean_clock_arrival clk_mc$channel]
+    if {$mc_latency == 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+      with_output_to_variable report [list report_clock_latency -include_internal_latency -clocks clk_mc$channel -digits 3]
+      if {![regexp {rise -> rise\s.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} $report -> early late]} {
+        error "rob_top.sdc: report_clock_latency gives no latency of clk_mc$channel"
+      }
+      set mc_latency [expr {($early + $late) / 2}]
+    }
+    # Spread it by the derates, as a register's own early and late arrivals are
+    set mc_clock [get_clocks clk_mc${channel}_mean]
+    set_clock_latency -source -early [expr {0.95 * $mc_latency}] $mc_clock
+    set_clock_latency -source -late [expr {1.05 * $mc_latency}] $mc_clock
+    set_input_delay -clock $mc_clock -max 560 [get_ports -filter "direction == input" mc${channel}_*]
+    set_input_delay -clock $mc_clock -min 0 [get_ports -filter "direction == input" mc${channel}_*]
+    set_output_delay -clock $mc_clock -max 560 [get_ports -filter "direction == output" mc${channel}_*]
+    set_output_delay -clock $mc_clock -min 0 [get_ports -filter "direction == output" mc${channel}_*]
   }
 
   # Ring, clk_ring

@@ -719,15 +719,11 @@ module rob_top (
   );
 
   // Channel partitions
-  // Each partition's scan_clk takes port_clock, which is scan_clk in shift mode
-  // and is deselected inside the partition otherwise. The layout can then feed
-  // it from the same tap as clk_port, so the partition's flops keep their
-  // place in the top's tree in both modes.
   rob_channel u_channel0 (
     .clk_port         (port_clock),
     .clk_mc           (clk_mc0),
     .clk_ring         (ring_clock),
-    .scan_clk         (port_clock),
+    .scan_clk         (scan_clk),
     .rst_port_n       (rst_port_n),
     .rst_mc_n         (rst_mc0_n),
     .rst_ring_n       (rst_ring_n),
@@ -780,7 +776,7 @@ module rob_top (
     .clk_port         (port_clock),
     .clk_mc           (clk_mc1),
     .clk_ring         (ring_clock),
-    .scan_clk         (port_clock),
+    .scan_clk         (scan_clk),
     .rst_port_n       (rst_port_n),
     .rst_mc_n         (rst_mc1_n),
     .rst_ring_n       (rst_ring_n),
@@ -833,7 +829,7 @@ module rob_top (
     .clk_port         (port_clock),
     .clk_mc           (clk_mc2),
     .clk_ring         (ring_clock),
-    .scan_clk         (port_clock),
+    .scan_clk         (scan_clk),
     .rst_port_n       (rst_port_n),
     .rst_mc_n         (rst_mc2_n),
     .rst_ring_n       (rst_ring_n),
@@ -886,7 +882,7 @@ module rob_top (
     .clk_port         (port_clock),
     .clk_mc           (clk_mc3),
     .clk_ring         (ring_clock),
-    .scan_clk         (port_clock),
+    .scan_clk         (scan_clk),
     .rst_port_n       (rst_port_n),
     .rst_mc_n         (rst_mc3_n),
     .rst_ring_n       (rst_ring_n),
