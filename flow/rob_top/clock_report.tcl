@@ -32,9 +32,17 @@ foreach scene $::env(CORNERS) {
   foreach entry [macro_clock_pins $clock] {
     set pin [lindex $entry 0]
     set arrival [clock_arrival [get_pins $pin] $clock $scene]
+    if {$arrival eq ""} {
+      error "clock report: $clock reaches $pin not at $scene"
+    }
+    # A partition's scan_clk pin times no input in func mode, so only its arrival is shown
+    if {![llength [get_timing_edges -from [get_pins $pin]]]} {
+      puts [format "%-28s arrival %6.1f  times no input" $pin $arrival]
+      continue
+    }
     set feeding [mean_arrival [feeding_registers $pin] $clock $scene]
-    if {$arrival eq "" || $feeding eq ""} {
-      error "clock report: $clock reaches $pin or the registers that feed it not at $scene"
+    if {$feeding eq ""} {
+      error "clock report: $clock reaches none of the registers that feed $pin at $scene"
     }
     puts [format "%-28s arrival %6.1f  feeding registers %6.1f  ahead by %6.1f" $pin $arrival $feeding \
       [expr {$feeding - $arrival}]]

@@ -132,6 +132,98 @@ source $::env(LAYOUT_FLOW_DIR)/scan_reorder.tcl
 source $::env(LAYOUT_FLOW_DIR)/rob_top/timing_modes.tcl
 estimate_parasitics -placement
 
+# Feed the partitions' scan_clk pins
+# In shift mode each partition's muxes select its scan_clk pin, which the
+# netlist joins to the die pin, while the top's registers and the
+# partitions' clk_port pins see scan_clk through the port clock tree. The
+# pins are moved behind a feed buffer of their own at the root, each with
+# a tap buffer, and the feed is delayed one buffer at a time until they
+# meet the clk_port pins in shift mode. Each partition then keeps in shift
+# mode the place that its tap gives it in func mode.
+if {[llength $partition_pins]} {
+  set scan_port_net [[$block findBTerm scan_clk] getNet]
+  set scan_pins [lmap pin $partition_pins { string map {/clk_port /scan_clk} $pin }]
+  set scan_master [[ord::get_db] findMaster $::env(CLOCK_FEED_BUFFER)]
+  set scan_feed [odb::dbInst_create $block $scan_master scan_clock_feed]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  $scan_feed setLocation [expr {int([lindex $root_place 0] * $micron)}] [expr {int([lindex $root_place 1] * $micron)}]
+  $scan_feed setPlacementStatus PLACED
+  [$scan_feed findITerm A] connect $scan_port_net
+  set scan_feed_net [odb::dbNet_create $block scan_clock_feed_net]
+  [$scan_feed findITerm Y] connect $scan_feed_net
+  set old_nets {}
+  foreach pin $scan_pins {
+    set iterm [$block findITerm $pin]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $scan_feed_net
+  }
+  global_connect
+
+  # Remove the buffers that the pins leave driving nothing
+  set removed 0
+  set nets $old_nets
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net == "NULL" || $net eq $scan_port_net || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        lappend nets [$input getNet]
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  lappend kept [$scan_feed getName]
+  foreach pin $scan_pins {
+    lappend kept [add_tap_buffer $pin $::env(CLOCK_TAP_BUFFER)]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "scan clock feed: [llength $scan_pins] partition pins on their own feed, $removed buffers left driving nothing removed"
+
+  # Delay the feed until the pins meet the clk_port pins in shift mode
+  set_mode shift
+  set shift_scene shift_$scene
+  set feed_name [$scan_feed_net getName]
+  set step 0
+  while {1} {
+    set target [reached_mean $partition_pins scan_clk $shift_scene]
+    set reached [reached_mean $scan_pins scan_clk $shift_scene]
+    puts [format "scan clock feed: scan_clk pins at %6.1f, clk_port pins at %6.1f" $reached $target]
+    if {$reached >= $target - 10 || $step >= 24} {
+      break
+    }
+    lappend kept [buffer_loads [net_loads $feed_name] $::env(CLOCK_FEED_BUFFER) $root_place scan_clock_balance_$step]
+    set feed_name [[[[$block findInst [lindex $kept end]] findITerm Y] getNet] getName]
+    detailed_placement
+    estimate_parasitics -placement
+    incr step
+  }
+  if {abs($reached - $target) > 20} {
+    error [format "scan clock feed: scan_clk pins at %.1f ps, %.1f ps from the clk_port pins" $reached [expr {$reached - $target}]]
+  }
+  set_mode func
+  foreach buffer $kept {
+    set_dont_touch [get_cells $buffer]
+  }
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
