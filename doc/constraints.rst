@@ -65,6 +65,18 @@ Port budgets
 A budget is the external delay of a port, counted from the mean clock arrival at the registers
 (``at_mean_arrival``). Minimum delays are 0.
 
+At the top, the registers that count are the top's own. The top's sign-off reads the partitions through their
+timing views, and ``at_mean_arrival`` skips them as macros. Flat timing (``make signoff-own``) sees the
+partitions' registers too, so it replaces each reference register that the constraints pick by the top register
+nearest the mean arrival of the top's registers on the same clock. Both then judge the top's port paths against
+the same edge. A clock that reaches no register of the top keeps its reference behind the partitions' pins.
+
+The ``clk_mcK`` clocks reach no register of the top, so the ``mcK_*`` budgets count from a virtual clock
+``clk_mcK_mean`` instead. Its source latency is the mean arrival at the partition's registers, taken 5% early
+and 5% late as the derates spread a register's own arrival. Flat timing measures that mean at the registers.
+Where the partitions are read through their views (the top's sign-off and the router), it is the arrival at the
+partition's ``clk_mc`` pin with the view's internal clock latency, midway between its least and greatest value.
+
 .. list-table:: Top level
    :header-rows: 1
 
@@ -78,7 +90,7 @@ A budget is the external delay of a port, counted from the mean clock arrival at
      - ``clk_port``
      - 470
    * - ``mcK_*``
-     - ``clk_mcK``
+     - ``clk_mcK_mean``
      - 560
    * - ``ring_*``
      - ``clk_ring``
