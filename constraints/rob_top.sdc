@@ -86,10 +86,13 @@ if {$sdc_mode eq "func"} {
     set mc_latency [mean_clock_arrival clk_mc$channel]
     if {$mc_latency == 0 && [info exists ::clock_tree_built] && $::clock_tree_built} {
       with_output_to_variable report [list report_clock_latency -include_internal_latency -clocks clk_mc$channel -digits 3]
-      if {![regexp {rise -> rise\s.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} $report -> early late]} {
-        error "rob_top.sdc: report_clock_latency gives no latency of clk_mc$channel"
+      # A clock that reaches no pin gives an empty report, as while the router lifts the channel ports
+      if {[string first "network latency" $report] >= 0} {
+        if {![regexp {rise -> rise\s.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} $report -> early late]} {
+          error "rob_top.sdc: report_clock_latency gives no latency of clk_mc$channel:\n$report"
+        }
+        set mc_latency [expr {($early + $late) / 2}]
       }
-      set mc_latency [expr {($early + $late) / 2}]
     }
     # Spread it by the derates, as a register's own early and late arrivals are
     set mc_clock [get_clocks clk_mc${channel}_mean]
