@@ -16,6 +16,8 @@ help:
 	@echo "make reset-x-check   the four-state reset simulation of both levels' netlists"
 	@echo "make signoff         every level from its sources to GDS, the sign-off runs and the own checks"
 	@echo "make signoff-own     the own checks alone, on the last sign-off runs"
+	@echo "make handoff         the hand-off views of both levels and a manifest into build/handoff"
+	@echo "make hold-report     hold by path class and the hold buffers by class, as build/hold_report/hold_report.rst (HOLD_RUN=name)"
 
 # Stages redo on a change of content: each recipe compares a stamp of its inputs' sums and skips when it is
 # the same, so FORCE only makes make ask.
@@ -28,4 +30,6 @@ include $(ROOT)/tools/sim.mk
 -include $(ROOT)/flow/layout.mk
 -include $(ROOT)/model/model.mk
 -include $(ROOT)/signoff/signoff.mk
+-include $(ROOT)/checks/hold_report.mk
 include $(ROOT)/ci/ci.mk
+-include $(ROOT)/flow/handoff.mk
