@@ -199,7 +199,7 @@ if {[llength $partition_pins]} {
 
   # Delay the feed until the pins meet the clk_port pins in shift mode
   set_mode shift
-  set shift_scene shift_$scene
+  set shift_scene shift_[lindex $::env(CORNERS) 0]
   set feed_name [$scan_feed_net getName]
   set step 0
   while {1} {
