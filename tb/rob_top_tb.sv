@@ -1102,16 +1102,16 @@ module rob_top_tb;
     set_controllers(100, 100, 6, 16, 2, 8, 0);
     cpl_ready_pct = 100;
     model.group = 1;
-    for (int i = 0; i < 1400; i++)
+    for (int i = 0; i < 10400; i++)
       send_read(any_line(), i % 8);
-    wait_quiet(20000, "throughput phase");
+    wait_quiet(40000, "throughput phase");
     model.group = 0;
-    if (model.group_done_edges.size() < 1300)
+    if (model.group_done_edges.size() < 10300)
       bench_fail("throughput phase completed too few reads");
     first = model.group_done_edges[100];
-    last = model.group_done_edges[1200];
-    cycles_per_line = real'(last - first) / 1100.0;
-    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", 1100, last - first));
+    last = model.group_done_edges[10100];
+    cycles_per_line = real'(last - first) / 10000.0;
+    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", 10000, last - first));
 
     // R4: isolated reads at the head of their streams for the latency figure
     bench_note("R4 head latency phase");
@@ -1137,7 +1137,7 @@ module rob_top_tb;
     if (model.parked_reads < 20)
       bench_fail("workload produced fewer than 20 reads behind a tracked writeback");
 
-    $display("FIGURE port_cycles_per_line %0.2f", cycles_per_line);
+    $display("FIGURE port_cycles_per_line %0.3f", cycles_per_line);
     $display("FIGURE head_latency_cycles %0.2f", real'(model.latency_max));
     bench_note($sformatf("head latency over %0d reads: largest %0d (isolated phase %0d)",
                          model.latency_count, model.latency_max, isolated_max));
