@@ -458,7 +458,10 @@ each tree's flops are ordered by place, and the order is cut into chains of
 equal length. A ``DLLx1`` lockup latch, clocked from the tree being left,
 stands wherever a chain passes to another tree, and no chain ends on a
 synchronizer's first stage. ``scan_enable`` reaches every scan flop and
-clock gate through a buffer tree.
+clock gate through a buffer tree. At the top, once the clock tree stands,
+each run of a chain between latches is ordered again by leaf buffer and then
+by place, with the same flops, latches and lengths, so that a scan hop
+rarely crosses from one leaf to another.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +496,16 @@ The die is 348 x 214.24 um, set from the routed partition and the routes
 that must pass beside the keep-out (runs r06 and r07). The four partitions
 abut the bottom edge in channel order, each 77.6 x 108.3 um (58%
 utilization in the routed partition at ``CROSSING_DEPTH`` 10, 1.4 times as
-tall as wide), 11.79 um apart, with ``mc_*`` pins on their bottom edge
-over the matching ``mcK_*`` die pins, ``top_*`` pins on
-their upper edge, ``ring_in`` on the left and ``ring_out`` on the right.
+tall as wide), 11.79 um apart, with ``mc_*`` and ``clk_mc`` pins on their
+bottom edge over the matching ``mcK_*`` and ``clk_mcK`` die pins, ``top_*``
+pins on their upper edge, ``ring_in`` on the left and ``ring_out`` on the
+right. A die pin that lies on a partition pin feeds nothing else. The
+partition's ``rst_mc_n`` pin is therefore at the left end of its upper edge,
+because the top's own synchronizer needs the same reset: each ``rst_mcK_n``
+die pin stands on the lower edge inside the channel left of its partition
+(``rst_mc0_n`` in the channel right of ``u_channel0``), and its route runs up
+the channel to both. The partition's ``scan_clk`` pin stands beside
+``clk_port`` in the middle of the upper edge.
 Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the
 ``clk_port`` half above them.
 
@@ -548,11 +558,15 @@ pin is tapped from the tree net that brings its clock 60 ps ahead of the
 registers that drive its inputs, which covers its 50 ps input hold. The
 partitions are fed from the root through one feed buffer, and the register
 tree is delayed one root buffer at a time until the partitions' pins lead
-the registers by the partition's own tree latency (220 ps at SS). The top's
-registers then see ``clk_port`` at 414 to 478 ps at SS, and the partitions'
-registers at about the same time, so the insertion through the hierarchy is
-442 ps at most and the skew 59 ps (flat timing, run r07). Repair after the
-tree and after global routing sees both modes at both corners. The stock
+the registers by the partition's own tree latency (200 ps at SS). The
+partitions' ``scan_clk`` pins, which the netlist joins to the die pin, get a
+feed buffer of their own at the root and a tap buffer each, and the feed is
+delayed one buffer at a time until, in shift mode, they meet the partitions'
+``clk_port`` pins within 10 ps. Each partition then keeps its place in the
+top's tree in both modes. After the tree, the top's chains are reordered by
+clock leaf, so that most scan hops launch and capture on one leaf buffer.
+Repair after the tree and after global routing sees both modes at both
+corners. The stock
 design repair after global routing is left off, because it buffered nets over
 the partitions against crosstalk until global routing overflowed. Signal
 routing uses M2 to M7. Over the banks and the keep-out only M6 crosses the
