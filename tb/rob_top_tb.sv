@@ -1789,6 +1789,41 @@ module rob_top_tb;
     ring_read_counters();
   endtask
 
+  // Atomic writes of every slot acknowledged in the drain
+  // With the acknowledges held, each ADD keeps its slot busy, so the four ADDs
+  // take slots 0 to 3 and DROPPED must count every slot's acknowledge.
+  task automatic atomic_acks_in_all_slots(int channel, int round);
+    line_t     lines [4];
+    mc_command writes [4];
+    int        low;
+    channel_reset(channel, 10.0);
+    wait_cycles(40);
+    controllers[channel].hold_acks = 1;
+    for (int s = 0; s < 4; s++) begin
+      lines[s] = random_line(channel);
+      send_request(OP_ADD, lines[s], (s + round) % 8, s, edge_operand());
+    end
+    for (int s = 0; s < 4; s++) begin
+      wait_write_done(channel, lines[s], writes[s]);
+      if (writes[s].kind != CMD_ATOMIC_WRITE || writes[s].id[1:0] != 2'(s))
+        bench_fail($sformatf("ADD %0d to line %h: the first write to reach mc%0d was id %h, not the atomic write of slot %0d",
+                             s, lines[s], channel, writes[s].id, s));
+    end
+    wait_cycles(20);
+    low = controllers[channel].dropped_low;
+    port_reset(10.0 + 0.5 * round);
+
+    // Release the acknowledges in a rotated order, a few cycles apart
+    for (int s = 0; s < 4; s++)
+      writes[(s + round) % 4].ready_ps = now_ps() + longint'(6 + 3 * s) * MC_PERIOD_PS;
+    controllers[channel].hold_acks = 0;
+    wait_quiet(1500, "atomic writes of every slot acknowledged in the drain");
+    if (controllers[channel].dropped_low != low + 4 || controllers[channel].dropped_high != low + 4)
+      bench_fail($sformatf("channel %0d: DROPPED expected %0d to %0d, not exactly the four acknowledges in the drain (%0d)",
+                           channel, controllers[channel].dropped_low, controllers[channel].dropped_high, low + 4));
+    ring_read_counters();
+  endtask
+
   task automatic test_reset_port();
     traffic_t mixed;
     make_hot_lines(16);
@@ -1881,6 +1916,9 @@ module rob_top_tb;
     bench_note("atomic write acknowledged in the drain after a port reset");
     for (int round = 0; round < 3; round++)
       atomic_ack_in_drain(round == 2 ? 2 : 0, round);
+    bench_note("atomic writes of all four slots acknowledged in the drain");
+    for (int round = 0; round < 2; round++)
+      atomic_acks_in_all_slots(round == 1 ? 1 : 0, round);
 
     // Port reset with atomics in flight
     bench_note("port reset with atomics in flight");
