@@ -37,3 +37,9 @@ export CLOCK_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 # where repair had met 0 (run r07), and sign-off extracts the wires afresh.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
+
+# The die's ports keep 25 ps of hold. With 5 ps, sign-off's extraction read
+# up to 15 ps less on wb_line into u_tracker.port_fold in shift mode at FF,
+# where the reference register and the capture register share little of
+# the tree (run r08).
+export TOP_PORT_HOLD = 25
