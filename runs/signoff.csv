@@ -1,16 +1,16 @@
 name,figure,value
 rob_channel,bench_head_latency_cycles,6
 rob_channel,bench_port_cycles_per_line,2
-rob_channel,cell_area_um2,4717.69
+rob_channel,cell_area_um2,4696.74
 rob_channel,core_area_um2,8181.3
 rob_channel,die_area_um2,8404.98
 rob_channel,excepted_endpoints,1814
 rob_channel,exceptions,18
-rob_channel,hold_slack_ns,0.008499
+rob_channel,hold_slack_ns,0.003646
 rob_channel,max_delays_ns,12.191
 rob_channel,period_ns,0.941
-rob_channel,power_mw,5.82456
-rob_channel,setup_slack_ns,0.217767
+rob_channel,power_mw,6.31136
+rob_channel,setup_slack_ns,0.202766
 rob_channel,synth_cells,19744
 rob_channel,timed_endpoints,34172
-rob_channel,wire_length_um,168991
+rob_channel,wire_length_um,167928
