@@ -383,3 +383,19 @@ ring registers see ``scan_clk`` at 219 ps.
        and the interface page should say so.
      - hand-off LEF
      - to be run
+
+The plan changed twice after this review. Fed from ``port_clock``, the
+partitions' ``scan_clk`` pins toggled at 0.941 ns in func mode, and the
+partition's power check refused that for a clock signed off at 10 ns (run
+r08). The RTL therefore keeps ``scan_clk`` on its die pin, and the layout
+moves the four pins behind a feed buffer of their own at the clock root,
+each with a tap buffer, delayed until they meet the ``clk_port`` pins in
+shift mode (P3's second fix). With the partition's ``scan_clk`` pin beside
+``clk_port`` (P3's first fix) the feed met them within 5.1 ps with no
+delay buffer (303.3 against 308.4 ps at SS, run r08). P2, P11 and P12 then
+no longer apply, since in func mode the pins stay at 0. The flat session
+still holds them at 0 in func mode, as the partition's constraints do, and
+holds the functional clock pins in shift mode. The ``mcK_*`` budgets of P4
+count from virtual clocks at the partition's mean register arrival (see the
+constraints page). The chains are reordered before hold repair, as P15
+asks, and the chain report is written again.

@@ -5,6 +5,7 @@ SIGNOFF_OWN ?= $(SIGNOFF_OUT)/own
 SIGNOFF_LOGS = $(SIGNOFF_OWN)/logs
 SIGNOFF_STEPS = $(SIGNOFF_OWN)/steps.tsv
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN ?= latest
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
 .PHONY: signoff signoff-channel signoff-top signoff-own
@@ -102,6 +103,7 @@ signoff-own-steps:
 	$(call signoff_step,flat_shift_TT,own,$(call own_flat,shift,TT))
 	$(call signoff_step,flat_shift_FF,own,$(call own_flat,shift,FF))
 	$(call signoff_step,hold_report,own,python3 checks/hold_report.py $(SIGNOFF_OWN) $(SIGNOFF_OWN)/hold_report.txt)
+	$(call signoff_step,hold_classes,build,$(SIGNOFF_MAKE) -j2 hold-report HOLD_RUN=$(SIGNOFF_RUN) HOLD_OUT=$(SIGNOFF_OWN)/hold_classes)
 	$(call signoff_step,final_defs,build,\
 	  LAYOUT_DB=$(OWN_CHANNEL_DB) LAYOUT_DEF=$(OWN_CHANNEL_DEF) $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl && \
 	  LAYOUT_DB=$(OWN_TOP_DB) LAYOUT_DEF=$(OWN_TOP_DEF) $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl)
