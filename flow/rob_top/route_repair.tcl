@@ -9,6 +9,49 @@ estimate_parasitics -global_routing
 # partitions overflowed the routes.
 global_route -start_incremental
 repair_timing_helper
+
+# Buffer the ports
+# Timing repair may take a lone buffer behind a port out again.
+source $::env(LAYOUT_FLOW_DIR)/rob_top/port_buffers.tcl
+
+# Repair the nets over the slew limit, and no other
+# Timing repair's moves come after the tree step's slew repair, and
+# sign-off read 45 pins over the limit at SS without this (run r08). A
+# design repair of every net buffered 10,584 nets for sharper edges near
+# the partitions and overflowed global routing, so every other net is kept
+# while it runs. The limit is taken 10% lower to find the nets, since
+# sign-off extracts the routed wires afresh.
+set slew_limit [expr {0.9 * 320}]
+set_max_transition $slew_limit [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set_max_transition 1000 [current_design]
+set slew_nets {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set slew_nets [get_full_name $net] 1
+    }
+  }
+}
+set kept {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [dict exists $slew_nets [$net getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend kept $net
+}
+puts "slew repair: [dict size $slew_nets] nets over [format %.0f $slew_limit] ps, [llength $kept] other nets kept"
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
