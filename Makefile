@@ -18,6 +18,7 @@ help:
 	@echo "make signoff-own     the own checks alone, on the last sign-off runs"
 	@echo "make handoff         the hand-off views of both levels and a manifest into build/handoff"
 	@echo "make hold-report     hold by path class and the hold buffers by class, as build/hold_report/hold_report.rst (HOLD_RUN=name)"
+	@echo "make setup-groups    worst setup paths of the top by group at SS, as build/setup_groups/setup_groups.rst (SETUP_RUN=name)"
 
 # Stages redo on a change of content: each recipe compares a stamp of its inputs' sums and skips when it is
 # the same, so FORCE only makes make ask.
@@ -31,5 +32,6 @@ include $(ROOT)/tools/sim.mk
 -include $(ROOT)/model/model.mk
 -include $(ROOT)/signoff/signoff.mk
 -include $(ROOT)/checks/hold_report.mk
+-include $(ROOT)/checks/setup_groups.mk
 include $(ROOT)/ci/ci.mk
 -include $(ROOT)/flow/handoff.mk
