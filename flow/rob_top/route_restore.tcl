@@ -26,21 +26,7 @@ while {[gets $record line] >= 0} {
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
     -pin_size [list [expr {double([$box dx]) / $micron}] [expr {double([$box dy]) / $micron}]]
   set_dont_touch [get_nets $net_name]
-
-  # Lay a wire across the overlap from the port to the pin. The two join by
-  # their shapes alone, and extraction annotates no net without a wire.
-  set layer [$shape getTechLayer]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $layer ROUTED
-  $encoder addPoint $x [$box yMin]
-  $encoder addBTerm [$block findBTerm $port]
-  $encoder addPoint $x [$box yMax]
-  $encoder addITerm $iterm
-  $encoder end
   incr restored
 }
 close $record
-puts "route restore: $restored channel ports back on their partition pins, each with a wire across the overlap"
+puts "route restore: $restored channel ports back on their partition pins"
