@@ -137,6 +137,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "flat: the annotation report gives no count of unannotated drivers"
 }
 set missing {}
+set channel_ports 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
@@ -153,10 +154,20 @@ foreach line [split $annotation \n] {
   set net [get_nets -quiet -of_objects $pin]
   set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
   if {$loads > 0 && [sta::pin_sim_logic_value [lindex $pin 0]] ni {0 1}} {
+    # A channel port joins its partition pin by overlap at the die edge, so
+    # the top's extraction has no wire for it, and a partition's port buffer
+    # that drives such a pin has only the partition's part annotated
+    if {[regexp {^(mc[0-9]_.*|clk_mc[0-9]|u_channel[0-9]/port_buffer[0-9]*/Y)$} $name]} {
+      incr channel_ports
+      continue
+    }
     lappend missing $name
   }
 }
-puts "flat: $unannotated drivers without parasitics, [llength $missing] of them loaded and not constant"
+puts "flat: $unannotated drivers without parasitics, $channel_ports of them on channel ports joined by overlap, [llength $missing] others loaded and not constant"
+if {$channel_ports > 1384} {
+  error "flat: $channel_ports unannotated drivers on channel ports, more than the 1,384 channel port nets"
+}
 if {[llength $missing] > 0} {
   error "flat: live drivers without parasitics, first [lrange $missing 0 4]"
 }
