@@ -192,7 +192,7 @@ ring registers see ``scan_clk`` at 219 ps.
      - Check ``rst_mc_n`` on the upper edge within the left corner, where
        the pin plan puts it.
      - floorplan check of ``rob_channel``
-     - to be run
+     - r09
    * - P2
      - In func mode the partitions' ``scan_clk`` pins carry ``clk_port``.
        Each partition mux is an ``OA222x2`` whose consensus pair
@@ -209,7 +209,7 @@ ring registers see ``scan_clk`` at 219 ps.
        consensus pair is logically redundant, so the pin can make no edge at
        the mux output.
      - flat timing, func, SS, TT and FF
-     - to be run
+     - r09
    * - P3
      - One lead does not suit both pins. With both taps balanced to the
        220 ps lead, the partitions' registers come 35 to 60 ps after the
@@ -223,7 +223,7 @@ ring registers see ``scan_clk`` at 219 ps.
        alike. Otherwise the ``scan_clk`` taps need their own lead from a
        separate feed, since a tap buffer alone cannot add 40 ps of lead.
      - flat timing, shift, paths across the boundary
-     - arrival figures above; flat timing to be run
+     - arrival figures above; flat timing r09
    * - P4
      - The ``clk_mc`` half moves with the same feed, from about 30 ps before
        the top's mean arrival in shift mode to about 45 ps after it. Hold on
@@ -238,7 +238,7 @@ ring registers see ``scan_clk`` at 219 ps.
        repair their hold inside the partition. P3's fix shrinks the offset
        but does not remove it.
      - flat timing, shift, port paths
-     - to be run
+     - r09
    * - P5
      - The hop from the top's ring node to ``u_channel0`` (``ring_data[0]``,
        ``ring_valid[0]``) in shift mode. Its launch stays at about 219 ps,
@@ -252,7 +252,7 @@ ring registers see ``scan_clk`` at 219 ps.
        watch the hold-buffer share. The top's ring tree is too small to
        delay on its own.
      - flat timing, shift; hold-buffer check
-     - to be run
+     - r09
    * - P6
      - The corrected plan asks for a side pin beside the channel, and the
        change uses the upper edge. This suits ``u_channel1`` to
@@ -267,7 +267,7 @@ ring registers see ``scan_clk`` at 219 ps.
      - Keep the upper edge, which routes (P7), and bring the documents and
        comments in line with it.
      - review of the documents; global route overflow at the top
-     - to be run
+     - r09
    * - P7
      - Routing in the channels. ``rst_mcK_n`` runs up the 11.79 um channel
        on M5, the ring crosses it on M4 at 62 to 72% of the partition's
@@ -280,7 +280,7 @@ ring registers see ``scan_clk`` at 219 ps.
      - The wires cross on different layers, and M5 is free in the channels.
      - detailed route, LVS and extraction of the top (the ODB-0420 stop is
        gone)
-     - to be run
+     - r09
    * - P8
      - Reset timing and the interface rules. ``rst_mcK_n`` stays
        asynchronous, at least 10 ns long and synchronized at both levels.
@@ -293,13 +293,13 @@ ring registers see ``scan_clk`` at 219 ps.
        credits.
      - bench ``test=reset_channel`` and ``test=reset_min``; sign-off slack at
        both levels
-     - both bench runs pass on the changed RTL; slack to be run
+     - both bench runs pass on the changed RTL; slack r09
    * - P9
      - A long route on a reset pin could break an antenna rule.
      - holds
      - ASAP7 has no antenna rules, so nothing beyond DRC judges the route.
      - sign-off antenna check (not applicable)
-     - to be run
+     - r09
    * - P10
      - The new floorplan rules. ``abutted_ports`` looks only at partition
        pins on the port's own net, so a port laid on a partition pin of
@@ -310,8 +310,7 @@ ring registers see ``scan_clk`` at 219 ps.
        loads, rst_mc0_n (2 pins)") and ``channel_reset0``. Flag an overlap
        with a partition pin of any other net as well.
      - floorplan check of ``rob_top``
-     - failing input run (both rules fail as they should); new placement to
-       be run
+     - failing input run (both rules fail as they should); new placement r09
    * - P11
      - The taps. The tree preparation finds macro clock pins by the clocks
        that reach them, so the ``scan_clk`` pins, which ``clk_port`` reaches
@@ -321,7 +320,7 @@ ring registers see ``scan_clk`` at 219 ps.
      - The pins have no arcs in the partition's view, so they add no feeding
        registers, and the balance averages all eight partition pins.
      - the tree step's log (four more held clock pins than before)
-     - to be run
+     - r09
    * - P12
      - In func mode the scan input's level sets the drive of the mux's
        consensus stack, so ``clk_port`` at that input moves the ``clk_mc``
@@ -347,7 +346,7 @@ ring registers see ``scan_clk`` at 219 ps.
        only later.
      - scan shift simulation of the new netlists; bench ``test=reset_min``
        (two entries into shift mode with every reset held)
-     - ``test=reset_min`` passes on the changed RTL; scan shift to be run
+     - ``test=reset_min`` passes on the changed RTL; scan shift r09
    * - P14
      - Four-state reset, equivalence, structure and crossings. The bench
        drives ``scan_mode`` to 0 from time 0, so the partitions' muxes have
@@ -360,7 +359,7 @@ ring registers see ``scan_clk`` at 219 ps.
        ``runs/`` and a new synthesis, which equivalence then proves.
      - four-state reset simulation; sign-off structure, crossings and
        equivalence
-     - to be run
+     - r09
    * - P15
      - Reordering each top chain's run by leaf clock buffer after the tree.
        Done after the tree step's shift-mode hold repair, it leaves hold
@@ -372,7 +371,7 @@ ring registers see ``scan_clk`` at 219 ps.
        are setup paths at 10 ns. Write the chain report again for the shift
        simulation.
      - hold-buffer check; scan shift simulation
-     - to be run
+     - r09
    * - P16
      - Integration of two copies on the die. The ``rst_mcK_n`` pins now lie
        at the lower edge in the channel mouths between neighbouring
@@ -382,7 +381,7 @@ ring registers see ``scan_clk`` at 219 ps.
        of both copies, mirrored or not. The hand-off LEF gives the positions,
        and the interface page should say so.
      - hand-off LEF
-     - to be run
+     - r09
 
 The plan changed twice after this review. Fed from ``port_clock``, the
 partitions' ``scan_clk`` pins toggled at 0.941 ns in func mode, and the
@@ -399,3 +398,13 @@ holds the functional clock pins in shift mode. The ``mcK_*`` budgets of P4
 count from virtual clocks at the partition's mean register arrival (see the
 constraints page). The chains are reordered before hold repair, as P15
 asks, and the chain report is written again.
+
+Run r09 settled the cases as follows. P1, P7, P8, P10, P13, P14 and P16
+held: the floorplan checks, detailed route (no violations), LVS, slack,
+scan shift, four-state reset, structure, crossings and equivalence passed.
+P4 broke as it said: in shift mode the partitions' controller-facing half
+sees ``scan_clk`` about 220 ps after the top's registers, and flat timing
+misses hold by up to 222.3 ps at SS on the ``mcK_*`` inputs, which stays
+open in ``signoff/pending``. P5 was not judged on its own, since the hold
+report's classes do not single out the ring hops. P15's leaf order took the top's scan-hop buffers from 7,333 to
+3,667.

@@ -7,8 +7,7 @@ macros inside. The die holds two instances, one for each CXL memory port.
 What the ports do is specified in the interface page
 (``doc/interface.rst``), and why the block is built as it is in the
 specification. Figures name the run they come from (``runs/``). Those
-marked "(from the release run)" will be filled in from the run that closes
-the top.
+marked "(from the release run)" come from run r09, the run of release 1.0.
 
 Outline
 -------
@@ -132,9 +131,8 @@ the layout scripts, the partition's ``rst_mc_n`` pin sits at its upper left
 corner, and each ``rst_mcK_n`` die pin lies on the lower edge in a channel
 between partitions. ``rst_mc0_n`` is 30% across the channel between
 ``u_channel0`` and ``u_channel1``, and ``rst_mcK_n`` (K = 1 to 3) is 70%
-across the channel to the left of ``u_channelK``. That puts them near x =
-82.0, 86.8, 176.2 and 265.6 um, and their exact positions will come (from
-the release run).
+across the channel to the left of ``u_channelK``. They stand at x =
+82.044, 86.748, 176.172 and 265.596 um, on M5 at the lower edge (run r09).
 
 Power
 -----
@@ -166,15 +164,15 @@ them.
      - Measured
    * - Partition, each copy
      - 1%
-     - 0.24% (r05, sign-off)
+     - 0.25% (r09, sign-off)
    * - Top
      - 2%
-     - (from the release run), where the router's own analysis read 0.68% on
-       VDD and 0.88% on VSS (r07)
+     - 0.86% on VDD and 1.17% on VSS (r09, sign-off)
 
-For the die's power budget, each partition drew 5.8 mW on the testbench's
-workload (r05, sign-off). The sign-off takes 3 mW for each bank and 1.5 mW
-for the tag table. The top's own power will come (from the release run).
+For the die's power budget, each partition drew 6.3 mW on the testbench's
+workload (r09, sign-off). The sign-off takes 3 mW for each bank and 1.5 mW
+for the tag table. The top's power check passed in r09; its figure is in the
+hand-off manifest's sign-off report.
 
 Clocks
 ------
@@ -194,26 +192,27 @@ between two clocks without a synchronizer or a crossing FIFO.
      - fabric PLL
      - 941 ps (1.0625 GHz)
      - the top and each partition's top-facing half
-     - 442 ps at most through the hierarchy and 59 ps of skew (r07, flat
-       timing), against 600 ps and 100 ps
+     - 425.0 ps at most through the hierarchy and 57.3 ps of skew (r09,
+       flat timing), against 600 ps and 100 ps
    * - ``clk_mc0`` to ``clk_mc3``
      - each channel's controller
      - 1250 ps (800 MHz)
      - one partition's controller-facing half
-     - 292 ps at most through the hierarchy (r07, flat timing), against
-       350 ps. The partition's mean is 281 ps at SS and 185 ps at FF (r05).
+     - 295.2 ps at most through the hierarchy (r09, flat timing), against
+       350 ps. The partition's mean is 288 ps at SS and 187 ps at FF (r09).
    * - ``clk_ring``
      - configuration clock
      - 10 ns
      - the ring nodes
-     - mean 156 ps in the partition (r05), and (from the release run)
-       through the hierarchy
+     - mean 155 ps in the partition (r09, sign-off); through the hierarchy
+       it was not reported separately
    * - ``scan_clk``
      - tester
      - 10 ns
      - every flop, in shift mode only
-     - mean 236 ps in the partition (r05), and (from the release run)
-       through the hierarchy
+     - mean 213 ps in the partition (r09, sign-off); through the hierarchy
+       414 to 479 ps at the top's registers and 453 to 695 ps at the
+       partitions' (r09, hold report)
 
 The top muxes ``clk_port`` and ``clk_ring`` with ``scan_clk`` and passes both
 muxed clocks to the partitions. The partitions' own ``scan_clk`` pins take
@@ -304,8 +303,10 @@ is an ``SDFH`` scan flop, whose only output is inverted, so a chain of odd
 length delivers the inverse of what entered it. A ``DLLx1`` lockup latch,
 clocked by the tree that the chain leaves, stands wherever a chain passes
 to another tree. In shift mode every tree runs on ``scan_clk``. The table
-gives the chains of run r07. The layout writes each level's chains to
-``scan_chains.txt``, and that of the release run is the reference.
+gives the chains of run r09, whose lengths and latches are those of r07.
+The layout writes each level's chains to ``scan_chains.txt``, and that of
+the release run is the reference. At the top each chain's runs are ordered
+by clock leaf after the tree, so the order of flops differs from r07.
 
 .. list-table::
    :header-rows: 1
@@ -492,20 +493,23 @@ alone. The written files name that register for every port, and give each
 What is estimated or not signed off
 -----------------------------------
 
-- The top is not signed off. Its sign-off run (r07) stopped in extraction on
-  the ``rst_mcK_n`` shorts, so its sign-off timing, clocks, electrical
-  checks, power and drop did not run. The top's timing figures on this page
-  come from the project's flat timing on the router's own extraction. The
-  top's sign-off figures will come (from the release run).
+- The top is not signed off. In its sign-off run (r09) slack, clocks, LVS,
+  power, IR drop and the logic checks passed. Open, and listed in
+  ``signoff/pending``: parasitics of the 1,384 channel port nets, which join
+  their partition pins by overlap and have no wire; 35 pins over the slew
+  limit at SS; the port-buffer rule on the 1,380 ports that lie on partition
+  pins; eight partition ``scan_out`` ports unconstrained in shift mode; and
+  the record of the top's figures. DRC and the mutant check had not finished
+  when release 1.0 was made.
 - Every figure on a path into or out of a memory (``fakeram7_64x256``,
   ``fakeregfile_128x64``) rests on their typical-only timing views, which
   every corner uses with a 10% derate, so it is an estimate. That holds for
   the block's timing views and the macro class of the hold report. The
   memories' power is the specification's allowance, not a measurement.
-- Flat timing misses setup by 11.0 ps on one port path (``wb_data[79]``) and
-  hold in shift mode by up to 80 ps across the boundary and at the ports
-  (r07). The shift-mode figures with the partitions' new ``scan_clk`` feed
-  will come (from the release run).
-- The new channel reset pins and the ``scan_clk`` feed are in the layout
-  scripts but in no recorded run yet. Hand-off files made from run r07 show
-  ``rst_mcK_n`` on the partitions' pins.
+- Flat timing (r09) meets setup and hold at every corner in func mode, with
+  setup +0.5 ps at SS on ``wb_line`` into ``u_tracker.port_fold``. In shift
+  mode it misses hold by up to 222.3 ps at SS on the controller ports into
+  the partitions, whose controller-facing half sees ``scan_clk`` about
+  220 ps after the top's registers. Those paths end on D inputs, which
+  carry nothing while ``scan_enable`` is 1, but keep your shift-mode input
+  changes on ``mcK_*`` away from the ``scan_clk`` edge until this is closed.

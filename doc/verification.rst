@@ -28,19 +28,20 @@ The bars are 26 of 30 and 14 of 20 at each level.
 
    * - Level
      - Run r07
-     - Now
+     - Run r09
    * - ``rob_top``
      - 30 of 30, 19 of 20
-     - 29 of 30, 19 of 20
+     - not finished when release 1.0 was made
    * - ``rob_channel``
      - 28 of 30, 20 of 20
      - 29 of 30, 20 of 20
 
 Survivors are answered with a better test where a port sequence can reach
 them, and with a proof where none can. The table lists every survivor of
-run r07 and of the check on the present RTL. The top's draw changed between
-the two, because ``rob_top`` was edited and the draw follows each
-expression's text, so its mutant 19 is a new one.
+run r07 and of the checks run while the tests were written. Those ran on an
+RTL in which the partitions' ``scan_clk`` took the port clock, and the
+top's draw follows each expression's text, so its mutant 19 was new there.
+That change was taken back before r09, whose draw differs from r07's at most where ``rob_return_crossbar`` changed.
 
 .. list-table::
    :header-rows: 1

@@ -109,3 +109,39 @@ corner.
      - 68
      - 8 router shorts on rst_mcK_n
      - 12,283 (cells)
+   * - r08
+     - rob_channel, reset pin at the upper left, ``scan_clk`` beside ``clk_port``
+     - GDS, whole sign-off (at ``88c651f``, only the record failed)
+     - +202.8
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,697 (cells), 57.9% utilization
+   * - r08
+     - rob_top, resets in the channels, ``scan_clk`` feed, chains by leaf
+     - GDS, sign-off without DRC and the logic checks
+     - +60.9
+     - 0
+     - -15.4 (shift, FF, four port paths)
+     - 98 after global route
+     - 0 router violations
+     - not recorded
+   * - r09
+     - rob_channel, release 1.0 (clean clone, ``a9e148a``)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +202.8
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,697 (cells), 57.9% utilization
+   * - r09
+     - rob_top, release 1.0 (clean clone, ``a882858``)
+     - GDS, whole sign-off (DRC and mutants unfinished at release)
+     - +1.0
+     - 0
+     - +12.8 (shift, FF); flat shift -222.3 (SS)
+     - 1 gcell edge after global route
+     - 0 router violations; DRC unfinished
+     - 72,352 (cells)
