@@ -33,9 +33,9 @@ its own ``scan_clk`` pin, which the top's balancing of the ``clk_port`` feed
 did not cover. At SS the partitions' registers saw the edge from 387 ps and
 the top's from 506 ps. The worst path from a partition into the top
 (``top_ret_beat[1]`` of ``u_channel1`` into ``capture_beat[3]``) was launched
-at 430 ps and captured at 627 ps, and missed by 61.3 ps. Since r07 the RTL
-feeds the partitions' ``scan_clk`` pins from the top's port clock after its
-mux, so the next run's report should show this lead gone. The shift-mode port
+at 430 ps and captured at 627 ps, and missed by 61.3 ps. Since r07 the layout feeds the
+partitions' ``scan_clk`` pins from a buffer of their own at the clock root,
+balanced against their ``clk_port`` pins in shift mode (see below). The shift-mode port
 constraints add the rest. Every port has a minimum delay of 0 at
 ``scan_clk``'s mean arrival, which gave -80.0 ps at ``host_cpl_data[44]`` at
 FF. These misses end at a flop's D input or at a functional port. With
@@ -61,3 +61,18 @@ flops on different clock leaves. Every buffered hop that could be traced
 between two flops (7,194 of the 7,333 buffers) is one of them. In the
 partition, 1,254 of its 3,502 buffers sit on scan hops, and the 2,177 on paths
 through its ``top_`` and ``mc_`` pins are needed in shift mode alone.
+
+In run r09 (``doc/hold_report.rst``) the partitions' ``scan_clk`` pins meet
+their ``clk_port`` pins within 5 ps, and the chains are ordered by clock
+leaf. Paths from the partitions into the top keep +106.1, +54.8 and +29.7 ps
+in shift mode at SS, TT and FF, and the top's hold buffers fell to 7,770
+(5.39%), 3,667 of them on scan hops and 2,690 on port paths. What now sets
+shift-mode hold is the partition's own tree: from its ``scan_clk`` pin the
+controller-facing half is reached about 220 ps after the top-facing half
+(453 to 695 ps at SS against the top's 414 to 479 ps), so paths from the
+top into the partitions, and the ``mcK_*`` inputs that count from the top's
+mean arrival, miss by up to 222.3 ps at SS. In func mode the margins are set
+by the partitions' tap (the ``clk_port`` half 12 ps after the top's mean at
+SS, 24 ps at FF), by the memories' tap lead against their 50 ps hold (+23.1
+ps into the macros at FF) and by the 25 ps that repair keeps on the die's
+ports.
