@@ -31,7 +31,7 @@ The bars are 26 of 30 and 14 of 20 at each level.
      - Run r09
    * - ``rob_top``
      - 30 of 30, 19 of 20
-     - not finished when release 1.0 was made
+     - 30 of 30, 19 of 20 (survivor 98)
    * - ``rob_channel``
      - 28 of 30, 20 of 20
      - 29 of 30, 20 of 20

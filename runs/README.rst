@@ -138,10 +138,10 @@ corner.
      - 4,697 (cells), 57.9% utilization
    * - r09
      - rob_top, release 1.0 (clean clone, ``a882858``)
-     - GDS, whole sign-off (DRC and mutants unfinished at release)
+     - GDS, whole sign-off: SIGNOFF FAIL (constrained; three open)
      - +1.0
      - 0
      - +12.8 (shift, FF); flat shift -222.3 (SS)
      - 1 gcell edge after global route
-     - 0 router violations; DRC unfinished
+     - 0 judged, 0 router violations
      - 72,352 (cells)

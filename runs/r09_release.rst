@@ -31,9 +31,14 @@ Sign-off
 
 Lock, size, structure, design, placement, crossings, grid, LVS, slack (36 of
 36), corners, equivalence, coverage, bench (20 of 20), RTL, macros, power,
-routing, exceptions, clocks, sdc, IR drop and gate simulation (22 of 22)
-passed. DRC and the mutant check were still running when this record was
-written, so the top's verdict is not in it (see below). ``constrained``
+routing, exceptions, clocks, sdc, IR drop, gate simulation (22 of 22),
+levels and goals passed. The mutant check passed (30 of 30, and 19 of 20 in control logic, the
+survivor being mutant 98 of ``rob_tag_state``). DRC passed on the deck's 154
+windows, and the top's verdict was::
+
+    SIGNOFF FAIL rob_top (not signed off): 26 passed; failed: constrained; open: parasitics, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top drew 83.1 mW on the workload. ``constrained``
 failed with no row in ``signoff/pending`` at run time; the row was added
 after the run.
 
