@@ -21,7 +21,7 @@ HANDOFF_CHANNEL_PARASITICS ?= $(HANDOFF_CHANNEL_SIGNOFF)/parasitics
 HANDOFF_TOP_PARASITICS ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
 HANDOFF_CHANNEL_REPORT ?= $(HANDOFF_CHANNEL_SIGNOFF)/report.json
 HANDOFF_TOP_REPORT ?= $(HANDOFF_TOP_SIGNOFF)/report.json
-HOLD_REPORT ?= $(ROOT)/build/hold_report/hold_report.rst
+HOLD_REPORT ?= $(SIGNOFF_OWN)/hold_classes/hold_report.rst
 HOLD_REPORT_WRITER ?= hold-report
 HANDOFF_CORNERS := SS TT FF
 $(foreach corner,$(HANDOFF_CORNERS),\

@@ -111,3 +111,14 @@ SS went from a -11.0 ps miss in flat timing (r07) to +0.5 ps, and from
 shift-mode hold across the boundary from the partitions into the top, which
 missed by 61 to 80 ps in r07, is met; the miss moved to the controller ports
 into the partitions.
+
+Hand-off
+--------
+
+``make handoff`` in the clean clone, after the sign-off, wrote all 25 views
+with their manifest in 7 minutes 50 seconds: both levels' GDS, LEF,
+netlists, SPEF for SS, TT and FF, SDC for func and shift written from the
+constraints, the partition's and the top's Liberty for each corner, the hold
+report and both sign-off reports. It was pointed at the hold report of the
+separate own-check folder; its default now points where ``make signoff``
+writes that report.
