@@ -190,12 +190,39 @@ if {[llength $partition_pins]} {
     odb::dbNet_destroy $net
   }
   lappend kept [$scan_feed getName]
+  set scan_taps {}
   foreach pin $scan_pins {
-    lappend kept [add_tap_buffer $pin $::env(CLOCK_TAP_BUFFER)]
+    lappend scan_taps [add_tap_buffer $pin $::env(CLOCK_TAP_BUFFER)]
+  }
+  set kept [concat $kept $scan_taps]
+
+  # Split the feed into two branches, each through a buffer between a pair
+  # of neighbouring taps, so that no net of the feed spans the die. In run
+  # r09 the feed's one net ran from the root to taps 135 um to either side,
+  # and the slew repair after global routing strung eight buffers along it,
+  # which put the partitions' scan_clk pins about 190 ps late in shift mode.
+  set placed {}
+  foreach tap $scan_taps {
+    lappend placed [list $tap {*}[pin_place [[$block findInst $tap] findITerm A]]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set half [expr {([llength $placed] + 1) / 2}]
+  foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] index {0 1} {
+    if {![llength $group]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set x [expr {$x + [lindex $entry 1] / [llength $group]}]
+      set y [expr {$y + [lindex $entry 2] / [llength $group]}]
+    }
+    lappend kept [buffer_loads [lmap entry $group { string cat [lindex $entry 0] /A }] \
+      $::env(CLOCK_FEED_BUFFER) [list $x $y] scan_clock_branch_$index]
   }
   detailed_placement
   estimate_parasitics -placement
-  puts "scan clock feed: [llength $scan_pins] partition pins on their own feed, $removed buffers left driving nothing removed"
+  puts "scan clock feed: [llength $scan_pins] partition pins on their own feed in two branches, $removed buffers left driving nothing removed"
 
   # Delay the feed until the pins meet the clk_port pins in shift mode
   set_mode shift

@@ -25,7 +25,12 @@ set slew_limit [expr {0.9 * 320}]
 set_max_transition $slew_limit [current_design]
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
 set_max_transition 1000 [current_design]
+# Nets that a clock feed or tap drives are left out: in func mode the
+# repair takes the scan clock feed for a data net, and in run r09 it strung
+# eight buffers along it, which put the partitions' scan_clk pins about 190
+# ps late in shift mode.
 set slew_nets {}
+set clock_nets 0
 foreach line [split $slew_report \n] {
   if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
     set pin [get_pins -quiet $name]
@@ -33,11 +38,27 @@ foreach line [split $slew_report \n] {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set slew_nets [get_full_name $net] 1
+    if {$net eq ""} {
+      continue
     }
+    set fixed 0
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+      error "slew repair: no database net for [get_full_name $net]"
+    }
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        set fixed 1
+      }
+    }
+    if {$fixed} {
+      incr clock_nets
+      continue
+    }
+    dict set slew_nets [get_full_name $net] 1
   }
 }
+puts "slew repair: $clock_nets nets over the limit left out, driven by the clock feeds and taps"
 set kept {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [dict exists $slew_nets [$net getName]]} {
