@@ -59,7 +59,7 @@ layout-top-cts: layout-top-place layout-top-views $(TOP_CTS_SETTINGS)
 # Routing and fill
 TOP_ROUTE_SETTINGS := $(TOP_RESULTS)/.5_1_grt.settings
 $(eval $(call layout_settings,rob_top,$(TOP_RESULTS),5_1_grt,\
-  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,route.mk route_prepare.tcl route_repair.tcl route_restore.tcl channel_ports.tcl timing_modes.tcl port_buffers.tcl)))
+  $(addprefix $(LAYOUT_FLOW_DIR)/rob_top/,route.mk route_prepare.tcl route_repair.tcl route_eco.tcl route_restore.tcl channel_ports.tcl timing_modes.tcl port_buffers.tcl)))
 
 layout-top-route: layout-top-cts $(TOP_ROUTE_SETTINGS)
 	$(call layout_flow,rob_top) route

@@ -11,6 +11,10 @@ export FILL_CELLS
 # Hooks
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/rob_top/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/rob_top/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/rob_top/route_eco.tcl
+# The flow takes the hold margin out of the environment before detailed
+# routing, and the slew repair there reads the timing modes, which need it.
+export TOP_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)
 export PRE_FILLCELL_TCL = $(LAYOUT_FLOW_DIR)/rob_top/route_restore.tcl
 
 # Repair after global routing
