@@ -133,6 +133,28 @@ The partition's limits lock no port, so its sign-off configuration (``signoff/ro
 state these budgets, the driver and the load as its own ``[[timing.port]]`` entries. Without them sign-off
 cannot judge the partition's port delays and drivers.
 
+Partitions' scan ends in shift mode
+-----------------------------------
+
+The partitions' timing views are written in func mode. There ``scan_out`` is cut and ``scan_in`` has only a
+bound for setup, so the views carry no arc that holds either to ``scan_clk``, and the top's sign-off found the
+chain hops from the partitions' ``scan_out`` unconstrained in shift mode (run r09). Where the partitions are
+read through their views, the top's shift mode therefore holds both ends of each partition's chains to the
+partition's own shift-mode budget, 0 ps at least and 5 ns at most from the mean arrival at its registers:
+
+- ``scan_out`` pins are startpoints with an input delay from the top's mean arrival (``at_mean_arrival
+  scan_clk``), 0 ps at least and 1 ns at most. The partition reads its ``scan_out`` at most 498 ps after its
+  ``scan_clk`` pin, 283 ps after its mean arrival, at SS (run r09). Its own budget of 5 ns would leave no room
+  for the top's 5 ns at the die's ``scan_out``, so the bound of 1 ns stands on that measured figure, and the
+  partition's constraints do not hold it.
+- ``scan_in`` pins are endpoints with an output delay against the arrival at the partition's ``scan_clk``
+  pin, moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09).
+  The slow figure serves at every corner, so that the top's repair adds the delay on these nets that the
+  fast corner needs and more.
+
+Flat timing reads the partitions' netlists, where these pins are no startpoints or endpoints, and the
+constraints then set neither delay.
+
 Exceptions
 ----------
 
