@@ -6,6 +6,9 @@ SIGNOFF_LOGS = $(SIGNOFF_OWN)/logs
 SIGNOFF_STEPS = $(SIGNOFF_OWN)/steps.tsv
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUN ?= latest
+# Extra options of the sign-off command, such as --record after a change
+# that moves the recorded figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
 .PHONY: signoff signoff-channel signoff-top signoff-own
@@ -55,13 +58,13 @@ signoff-channel-steps:
 	$(call signoff_step,synth,build,$(SIGNOFF_MAKE) synth)
 	$(call signoff_step,channel_layout,build,$(SIGNOFF_MAKE) layout-channel-final layout-channel-views)
 	$(call signoff_step,channel_signoff,signoff,\
-	  signoff run signoff/rob_channel.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rob_channel)
+	  signoff run signoff/rob_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rob_channel)
 
 # Top
 signoff-top-steps:
 	$(call signoff_step,top_layout,build,$(SIGNOFF_MAKE) layout-top-final)
 	$(call signoff_step,top_signoff,signoff,\
-	  signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rob_top)
+	  signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rob_top)
 
 # Inputs of the own checks
 # Flat timing reads the netlists and parasitics that the sign-off runs
