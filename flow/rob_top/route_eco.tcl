@@ -11,6 +11,10 @@
 # and route.mk passes it on under a name of its own
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_HOLD_SLACK_MARGIN)
 source $::env(LAYOUT_FLOW_DIR)/rob_top/timing_modes.tcl
+# The flow bars cells only in the stages that repair; this one must too.
+# Without it a first version of this repair chained delay cells (HB1xp67)
+# as slew buffers, and setup at SS fell to -55.6 ps into u_bank1.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set slew_limit 320.0
 set eco_limit [expr {0.9 * $slew_limit}]
@@ -62,49 +66,19 @@ proc eco_fixed_net {db_net} {
   return 0
 }
 
-# Repair in rounds, since the router may detour a rerouted net again, and
-# measure once more after the last
-set rounds 3
-for {set round 1} {1} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set found [eco_slew_nets $eco_limit]
-  set targets {}
-  dict for {name slew} $found {
-    if {![eco_fixed_net [$block findNet $name]]} {
-      lappend targets $name
-    }
+# The instances and their masters before an edit
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  puts [format "route eco: round %d, %d nets over %.0f ps on the extracted wires, %d to repair, worst %.1f ps" \
-    $round [dict size $found] $eco_limit [llength $targets] [tcl::mathfunc::max 0 {*}[dict values $found]]]
-  set worst [lrange [lsort -real -decreasing -stride 2 -index 1 $found] 0 19]
-  foreach {name slew} $worst {
-    puts [format "route eco:   %-40s %6.1f ps" $name $slew]
-  }
-  if {![llength $targets] || $round > $rounds} {
-    break
-  }
+  return $masters
+}
 
-  # Keep every other net and every placed cell as they are
-  set kept {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getName] in $targets} {
-      continue
-    }
-    $net setDoNotTouch 1
-    lappend kept $net
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach net $kept {
-    $net setDoNotTouch 0
-  }
-
-  # Place the new and resized cells, with the others locked
+# Place the cells that are new or resized since an edit, with the others
+# locked, take the wires off their nets, and route those again
+proc eco_route_changes {before label} {
+  set block [ord::get_db_block]
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -120,8 +94,6 @@ for {set round 1} {1} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  # Take the wires off every net of a changed cell, and route them again
   set rerouted [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -138,7 +110,75 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  puts "route eco: [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
+  puts "route eco: $label, [llength $changed] cells new or resized, [dict size $rerouted] nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
+}
+
+# Setup slack at a net's driver, in ps
+proc eco_net_slack {db_net} {
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+    }
+  }
+  return 1e9
+}
+
+# Worst setup slack of every scene, in ps
+proc eco_worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# Repair slew in rounds, since the router may detour a rerouted net again,
+# and measure once more after the last. A net whose driver has less than
+# 50 ps of setup slack is left as it is: a first version repaired every net
+# and strung buffers on the crossbar's paths into u_bank1, whose setup then
+# fell by 57 ps a round, and a setup repair afterwards resized 1,270 cells and
+# left setup at -114.5 ps and 29 nets over the limit.
+set rounds 3
+set slack_floor 50.0
+for {set round 1} {1} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set found [eco_slew_nets $eco_limit]
+  set targets {}
+  set critical 0
+  dict for {name slew} $found {
+    set db_net [$block findNet $name]
+    if {[eco_fixed_net $db_net]} {
+      continue
+    }
+    if {[eco_net_slack $db_net] < $slack_floor} {
+      incr critical
+      continue
+    }
+    lappend targets $name
+  }
+  puts [format "route eco: round %d, %d nets over %.0f ps on the extracted wires, %d to repair, %d left for their setup slack, worst %.1f ps, setup %.1f ps" \
+    $round [dict size $found] $eco_limit [llength $targets] $critical [tcl::mathfunc::max 0 {*}[dict values $found]] [eco_worst_setup]]
+  foreach {name slew} [lrange [lsort -real -decreasing -stride 2 -index 1 $found] 0 19] {
+    puts [format "route eco:   %-40s %6.1f ps" $name $slew]
+  }
+  if {![llength $targets] || $round > $rounds} {
+    break
+  }
+
+  # Repair those nets, with every other net kept
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getName] in $targets} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  set before [eco_masters]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  eco_route_changes $before "slew round $round"
 }
