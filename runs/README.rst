@@ -145,3 +145,30 @@ corner.
      - 1 gcell edge after global route
      - 0 judged, 0 router violations
      - 72,352 (cells)
+   * - r10
+     - rob_channel, unchanged, whole sign-off again
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +202.8
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,697 (cells), 57.9% utilization
+   * - r10a
+     - rob_top, scan clock feed in branches, slew repair after routing
+     - GDS, sign-off stopped after its timing checks
+     - -22.7
+     - -48.0
+     - not read
+     - 1 gcell edge after global route
+     - not run
+     - not recorded
+   * - r10
+     - rob_top, r10a and threshold swaps for setup (``56d0eb2``)
+     - GDS, whole sign-off: SIGNOFF FAIL (slack, constrained, levels; two open)
+     - +30.9
+     - 0
+     - -2.4 (shift, FF); flat shift -30.5 (SS), -72.2 (FF)
+     - 1 gcell edge after global route
+     - 0 judged, 0 router violations
+     - 11,896 (71,492 cells)
