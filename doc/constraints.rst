@@ -140,7 +140,8 @@ The partitions' timing views are written in func mode. There ``scan_out`` is cut
 bound for setup, so the views carry no arc that holds either to ``scan_clk``, and the top's sign-off found the
 chain hops from the partitions' ``scan_out`` unconstrained in shift mode (run r09). Where the partitions are
 read through their views, the top's shift mode therefore holds both ends of each partition's chains to the
-partition's own shift-mode budget, 0 ps at least and 5 ns at most from the mean arrival at its registers:
+partition's own shift-mode budget for hold, 0 ps at least from the mean arrival at its registers, and bounds
+them for setup by what the partition's layout reads:
 
 - ``scan_out`` pins are startpoints with an input delay from the top's mean arrival (``at_mean_arrival
   scan_clk``), 0 ps at least and 1 ns at most. The partition reads its ``scan_out`` at most 498 ps after its
@@ -148,12 +149,17 @@ partition's own shift-mode budget, 0 ps at least and 5 ns at most from the mean 
   for the top's 5 ns at the die's ``scan_out``, so the bound of 1 ns stands on that measured figure, and the
   partition's constraints do not hold it.
 - ``scan_in`` pins are endpoints with an output delay against the arrival at the partition's ``scan_clk``
-  pin, moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09).
-  The slow figure serves at every corner, so that the top's repair adds the delay on these nets that the
-  fast corner needs and more.
+  pin. For hold it is moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF
+  (run r09). The slow figure serves at every corner, so that the top's repair adds the delay on these nets
+  that the fast corner needs and more. For setup it is 1 ns, like ``scan_out``. The partition reads 118 ps
+  from ``scan_in`` to a flop that its clock reaches 206 ps after the pin, at SS (run r10), and its own 5 ns
+  budget would leave no room after the die's 5 ns at ``scan_in``. With that budget the layout read -404.8 ps
+  at ``u_channel0/scan_in[2]`` in run r10.
 
-Flat timing reads the partitions' netlists, where these pins are no startpoints or endpoints, and the
-constraints then set neither delay.
+The partitions are found as cells that are not hierarchical. The layout's timer gives ``is_hierarchical``
+as ``false`` and the sign-off's as ``0``, so the constraints accept both. In run r10 they tested for
+``false`` alone, and the sign-off never set these delays. Flat timing reads the partitions' netlists, where
+these pins are no startpoints or endpoints, and the constraints then set neither delay.
 
 Exceptions
 ----------
