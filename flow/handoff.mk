@@ -10,7 +10,6 @@ $(if $(strip $(HANDOFF_DIR)),,$(error handoff: HANDOFF_DIR is empty))
 # Inputs
 # Each one can point at a saved run instead of the last build. The
 # partition's views are those that the top was built with.
-HANDOFF_CHANNEL_RESULTS ?= $(CHANNEL_RESULTS)
 HANDOFF_CHANNEL_VIEWS ?= $(CHANNEL_WORK)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_CHANNEL_SIGNOFF ?= $(SIGNOFF_OUT)/rob_channel
@@ -41,7 +40,7 @@ handoff_view_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,f
 
 # Each input as VARIABLE:PATH, so that a missing one names what to set
 HANDOFF_INPUTS = \
-  HANDOFF_CHANNEL_RESULTS:$(HANDOFF_CHANNEL_RESULTS)/6_final.gds \
+  HANDOFF_CHANNEL_VIEWS:$(HANDOFF_CHANNEL_VIEWS)/rob_channel.gds \
   HANDOFF_CHANNEL_VIEWS:$(HANDOFF_CHANNEL_VIEWS)/rob_channel.lef \
   $(foreach corner,$(HANDOFF_CORNERS),\
     HANDOFF_CHANNEL_VIEWS:$(HANDOFF_CHANNEL_VIEWS)/rob_channel_$(call handoff_view_name,$(corner)).lib) \
@@ -121,7 +120,7 @@ handoff_comma := ,
 handoff_flags = $(or $(subst $(subst ,, ),$(handoff_comma),$(strip $(1))),-)
 
 # Partition
-$(eval $(call handoff_copy,rob_channel.gds,layout-channel-final,$(HANDOFF_CHANNEL_RESULTS)/6_final.gds,-))
+$(eval $(call handoff_copy,rob_channel.gds,layout-channel-views,$(HANDOFF_CHANNEL_VIEWS)/rob_channel.gds,-))
 $(eval $(call handoff_copy,rob_channel.lef,layout-channel-views,$(HANDOFF_CHANNEL_VIEWS)/rob_channel.lef,-))
 $(eval $(call handoff_copy,rob_channel.v,signoff-run/layout,$(HANDOFF_CHANNEL_NETLIST),-))
 $(foreach corner,$(HANDOFF_CORNERS),\

@@ -4,7 +4,8 @@ design = "designs/rob_channel.json"
 [files]
 synth = "build/synth/rob_channel/synth.v"
 def = "build/layout/rob_channel/results/asap7/rob_channel/base/6_final.def"
-gds = "build/layout/rob_channel/results/asap7/rob_channel/base/6_final.gds"
+# The GDS that the top merges, a copy without dates
+gds = "build/layout/rob_channel/rob_channel.gds"
 
 # Scan flops are swapped in and stitched by the layout
 [[inserted]]

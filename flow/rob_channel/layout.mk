@@ -75,8 +75,12 @@ $(eval $(call channel_view,$(CHANNEL_LIB),$(call channel_corner_libs,SS),rob_cha
 $(eval $(call channel_view,$(CHANNEL_TYPICAL_LIB),$(call channel_corner_libs,TT),rob_channel_typical))
 $(eval $(call channel_view,$(CHANNEL_FAST_LIB),$(call channel_corner_libs,FF),rob_channel_fast))
 
-$(CHANNEL_GDS): $(CHANNEL_RESULTS)/6_final.gds
-	cp $< $@
+# Copy the GDS with its dates zeroed. The flow writes the partition's GDS
+# again whenever make passes over its last stage, and a new date alone would
+# part the file that the partition's sign-off judged from the one merged
+# into the top.
+$(CHANNEL_GDS): $(CHANNEL_RESULTS)/6_final.gds $(LAYOUT_FLOW_DIR)/gds_copy.py
+	python3 $(LAYOUT_FLOW_DIR)/gds_copy.py $< $@
 
 # Floorplan and scan checks
 layout-channel-check:
