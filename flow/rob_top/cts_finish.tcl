@@ -221,6 +221,29 @@ if {[llength $partition_pins]} {
       $::env(CLOCK_FEED_BUFFER) [list $x $y] scan_clock_branch_$index]
   }
   detailed_placement
+
+  # Route the feed as the clock feed is routed
+  # As signal nets the router took the feed partly on M2 and M4, where in
+  # run r10 the branch to u_channel2 took 84 ps at FF in sign-off, and the
+  # partitions' registers took scan_clk about 47 ps after the top's. Each
+  # net of the feed gets the clk_port feed's type and rule.
+  set feed_rule [[$block findNet [lindex $feed_nets 0]] getNonDefaultRule]
+  proc route_as_clock {block rule} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(scan_clock_|clock_tap_u_channel[0-9]+_scan_clk)} [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      $net setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+      }
+      incr count
+    }
+    return $count
+  }
+  puts "scan clock feed: [route_as_clock $block $feed_rule] nets routed as clock nets"
   estimate_parasitics -placement
   puts "scan clock feed: [llength $scan_pins] partition pins on their own feed in two branches, $removed buffers left driving nothing removed"
 
@@ -242,6 +265,7 @@ if {[llength $partition_pins]} {
     estimate_parasitics -placement
     incr step
   }
+  route_as_clock $block $feed_rule
   if {abs($reached - $target) > 20} {
     error [format "scan clock feed: scan_clk pins at %.1f ps, %.1f ps from the clk_port pins" $reached [expr {$reached - $target}]]
   }

@@ -245,3 +245,32 @@ proc eco_vt_swaps {margin} {
 }
 set_mode func
 puts "route eco: [eco_vt_swaps 10.0] cells swapped to SLVT on paths under 10 ps of setup"
+
+# Keep hold after the swaps
+# The swaps also speed up the short paths through the same cells, and they
+# are chosen for setup alone. In run r10 they took hold in shift mode at FF
+# to -2.4 ps at u_tracker.port_fold[3], from wb_line[21]. Repair hold in the
+# scenes of both modes, where the swapped cells stay, and route the hold
+# buffers. Timing paths here are searched over every scene.
+proc eco_worst_hold {} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+lassign [eco_worst_hold] worst endpoint
+puts [format "route eco: hold %.1f ps at %s after the swaps, against a margin of %s ps" $worst $endpoint $hold_margin]
+if {$worst < $hold_margin} {
+  set before [eco_masters]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  eco_route_changes $before "hold after the swaps"
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  lassign [eco_worst_hold] worst endpoint
+  puts [format "route eco: hold %.1f ps at %s, setup %.1f ps after the hold repair" $worst $endpoint [eco_worst_setup]]
+}
