@@ -132,53 +132,90 @@ proc eco_worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
+# The buffer that drives a net and the strongest drive of its flavour, or
+# nothing where the driver is no buffer or has that drive already
+proc eco_stronger_driver {db_net} {
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || ![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour]} {
+      return {}
+    }
+    set target BUFx12f_ASAP7_75t_$flavour
+    if {$drive >= 12 || [get_lib_cells -quiet */$target] eq ""} {
+      return {}
+    }
+    return [list [$inst getName] $target]
+  }
+  return {}
+}
+
 # Repair slew in rounds, since the router may detour a rerouted net again,
 # and measure once more after the last. A net whose driver has less than
-# 50 ps of setup slack is left as it is: a first version repaired every net
-# and strung buffers on the crossbar's paths into u_bank1, whose setup then
-# fell by 57 ps a round, and a setup repair afterwards resized 1,270 cells and
-# left setup at -114.5 ps and 29 nets over the limit.
-set rounds 3
+# 50 ps of setup slack gets no new buffer: a first version repaired every
+# net and strung buffers on the crossbar's paths into u_bank1, whose setup
+# then fell by 57 ps a round, and a setup repair afterwards resized 1,270
+# cells and left setup at -114.5 ps and 29 nets over the limit. Such a net's
+# buffer driver is made stronger first, which speeds its path up. In run
+# r11 the router took two of them, each from one slew buffer to the next,
+# over 231 and 287 um for spans of 28 and 39 um, in the congestion beside
+# u_bank2, and left them at 521.8 and 487.4 ps behind BUFx3 and BUFx5. A net
+# whose driver is strong already, or that stays over the limit, is repaired
+# as the others are, and the threshold swaps below win back the setup that
+# this costs.
+set rounds 4
 set slack_floor 50.0
+set upsized [dict create]
 for {set round 1} {1} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set found [eco_slew_nets $eco_limit]
   set targets {}
-  set critical 0
+  set critical {}
   dict for {name slew} $found {
     set db_net [$block findNet $name]
     if {[eco_fixed_net $db_net]} {
       continue
     }
-    if {[eco_net_slack $db_net] < $slack_floor} {
-      incr critical
+    if {[eco_net_slack $db_net] < $slack_floor && ![dict exists $upsized $name] && [llength [eco_stronger_driver $db_net]]} {
+      lappend critical $name
       continue
     }
     lappend targets $name
   }
-  puts [format "route eco: round %d, %d nets over %.0f ps on the extracted wires, %d to repair, %d left for their setup slack, worst %.1f ps, setup %.1f ps" \
-    $round [dict size $found] $eco_limit [llength $targets] $critical [tcl::mathfunc::max 0 {*}[dict values $found]] [eco_worst_setup]]
+  puts [format "route eco: round %d, %d nets over %.0f ps on the extracted wires, %d to repair, %d drivers to size up for their setup slack, worst %.1f ps, setup %.1f ps" \
+    $round [dict size $found] $eco_limit [llength $targets] [llength $critical] [tcl::mathfunc::max 0 {*}[dict values $found]] [eco_worst_setup]]
   foreach {name slew} [lrange [lsort -real -decreasing -stride 2 -index 1 $found] 0 19] {
     puts [format "route eco:   %-40s %6.1f ps" $name $slew]
   }
-  if {![llength $targets] || $round > $rounds} {
+  if {(![llength $targets] && ![llength $critical]) || $round > $rounds} {
     break
-  }
-
-  # Repair those nets, with every other net kept
-  set kept {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getName] in $targets} {
-      continue
-    }
-    $net setDoNotTouch 1
-    lappend kept $net
   }
   set before [eco_masters]
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  foreach net $kept {
-    $net setDoNotTouch 0
+
+  # Size up the drivers of the nets on tight paths
+  foreach name $critical {
+    lassign [eco_stronger_driver [$block findNet $name]] driver target
+    replace_cell [get_cells $driver] $target
+    dict set upsized $name $target
+  }
+
+  # Repair the other nets, with every other net kept
+  if {[llength $targets]} {
+    set kept {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getName] in $targets} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
   }
   eco_route_changes $before "slew round $round"
 }
