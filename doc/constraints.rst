@@ -156,6 +156,14 @@ them for setup by what the partition's layout reads:
   budget would leave no room after the die's 5 ns at ``scan_in``. With that budget the layout read -404.8 ps
   at ``u_channel0/scan_in[2]`` in run r10.
 
+The sign-off's sdc check does not accept an input delay on a pin inside the design, since it would replace
+the paths that reach that pin. The views carry arcs to ``scan_out[0]`` from ``clk_port`` and to
+``scan_out[3]`` from ``clk_ring``, whose pins take ``scan_clk`` through the top's muxes in shift mode, and
+arcs to ``scan_out[1]`` and ``scan_out[2]`` from ``clk_mc``, whose pins join the die's ``clk_mcK`` pins, held
+at 0 in shift mode. Without the input delays the die's ``scan_out`` pins behind those two are unconstrained,
+and with them the sdc check fails on all 16 pins (run r11). The constraints keep the delays, so that every
+hop is timed, and the item is open in the sign-off's pending list.
+
 The partitions are found as cells that are not hierarchical. The layout's timer gives ``is_hierarchical``
 as ``false`` and the sign-off's as ``0``, so the constraints accept both. In run r10 they tested for
 ``false`` alone, and the sign-off never set these delays. Flat timing reads the partitions' netlists, where
