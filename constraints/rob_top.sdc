@@ -164,7 +164,7 @@ if {$sdc_mode eq "func"} {
 
   # Partitions as leaf cells
   # The layout and the sign-off read each partition as one cell, and flat timing reads its netlist, where the
-  # scan ends below are no pins of a cell. The layout's timer gives is_hierarchical as false and the
+  # chain heads below are no pins of a cell. The layout's timer gives is_hierarchical as false and the
   # sign-off's as 0, so both are taken.
   set partition_cells {}
   foreach cell [get_cells -quiet u_channel*] {
@@ -174,26 +174,18 @@ if {$sdc_mode eq "func"} {
   }
 
   # Partitions' chain ends
-  # The partitions' timing views are written in func mode, where scan_out is cut, so they carry no arc from a
-  # clock to scan_out. Start the hops from each partition's scan_out at its pin instead. At least 0 ps after the
-  # mean arrival is the partition's own shift-mode budget for scan_out. At most 1 ns bounds it for setup: the
-  # partition's layout reads scan_out at most 498 ps after its scan_clk pin, 283 ps after its mean arrival,
-  # at SS (run r09), while its own budget of 5 ns would leave no room for the top's 5 ns at scan_out. Flat
-  # timing times these hops through the partitions' netlists, where the pins are no startpoints and this
-  # matches nothing.
-  set chain_ends [get_pins -quiet -of_objects $partition_cells -filter "direction == output && name =~ scan_out*"]
-  if {[llength $chain_ends]} {
-    set_input_delay {*}$shift_clock -max 1000 $chain_ends
-    set_input_delay {*}$shift_clock -min 0 $chain_ends
-  }
+  # No delay is set at the partitions' scan_out pins. The views carry arcs to them from the partitions' clock
+  # pins, and the sign-off refuses an input delay on a pin inside the design, since it would replace the paths
+  # that reach it. Where the arc starts at clk_mc, whose pin joins the die's clk_mcK pin held at 0 here, the
+  # hop to the die's scan_out stays unclocked.
 
   # Partitions' chain heads
-  # Nor do the views hold scan_in to a clock in shift mode, since in func mode it has only a bound for setup.
+  # The views hold scan_in to no clock, since in func mode it has only a bound for setup.
   # Hold the hops into each partition's scan_in to the partition's own shift-mode budget for it, 0 ps at least
   # from the mean arrival at its registers. That mean is the arrival at its scan_clk pin and the partition's
   # mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). The slow figure serves at every
   # corner, which asks more hold at FF than the partition needs, where the top's repair can add delay on these
-  # nets. At most 1 ns after the scan_clk pin bounds the hops for setup, as at scan_out: the partition's layout
+  # nets. At most 1 ns after the scan_clk pin bounds the hops for setup: the partition's layout
   # reads 118 ps from scan_in to a flop that its clock reaches 206 ps after the pin, at SS (run r10), while its
   # own budget of 5 ns would leave no room for the die's 5 ns at scan_in.
   set chain_heads [get_pins -quiet -of_objects $partition_cells -filter "direction == input && name =~ scan_in*"]

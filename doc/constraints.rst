@@ -136,38 +136,29 @@ cannot judge the partition's port delays and drivers.
 Partitions' scan ends in shift mode
 -----------------------------------
 
-The partitions' timing views are written in func mode. There ``scan_out`` is cut and ``scan_in`` has only a
-bound for setup, so the views carry no arc that holds either to ``scan_clk``, and the top's sign-off found the
-chain hops from the partitions' ``scan_out`` unconstrained in shift mode (run r09). Where the partitions are
-read through their views, the top's shift mode therefore holds both ends of each partition's chains to the
-partition's own shift-mode budget for hold, 0 ps at least from the mean arrival at its registers, and bounds
-them for setup by what the partition's layout reads:
+The partitions' timing views are written in func mode. There ``scan_in`` has only a bound for setup, so the
+views hold it to no clock, and the top's sign-off cannot see the chain hops into the partitions. Where the
+partitions are read through their views, the top's shift mode therefore ends each hop at the partition's
+``scan_in`` pin with an output delay against the arrival at the partition's ``scan_clk`` pin. For hold it is
+moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). The slow
+figure serves at every corner, so that the top's repair adds the delay on these nets that the fast corner
+needs and more. For setup it is 1 ns. The partition reads 118 ps from ``scan_in`` to a flop that its clock
+reaches 206 ps after the pin, at SS (run r10), and its own 5 ns budget would leave no room after the die's
+5 ns at ``scan_in``. With that budget the layout read -404.8 ps at ``u_channel0/scan_in[2]`` in run r10.
 
-- ``scan_out`` pins are startpoints with an input delay from the top's mean arrival (``at_mean_arrival
-  scan_clk``), 0 ps at least and 1 ns at most. The partition reads its ``scan_out`` at most 498 ps after its
-  ``scan_clk`` pin, 283 ps after its mean arrival, at SS (run r09). Its own budget of 5 ns would leave no room
-  for the top's 5 ns at the die's ``scan_out``, so the bound of 1 ns stands on that measured figure, and the
-  partition's constraints do not hold it.
-- ``scan_in`` pins are endpoints with an output delay against the arrival at the partition's ``scan_clk``
-  pin. For hold it is moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF
-  (run r09). The slow figure serves at every corner, so that the top's repair adds the delay on these nets
-  that the fast corner needs and more. For setup it is 1 ns, like ``scan_out``. The partition reads 118 ps
-  from ``scan_in`` to a flop that its clock reaches 206 ps after the pin, at SS (run r10), and its own 5 ns
-  budget would leave no room after the die's 5 ns at ``scan_in``. With that budget the layout read -404.8 ps
-  at ``u_channel0/scan_in[2]`` in run r10.
-
-The sign-off's sdc check does not accept an input delay on a pin inside the design, since it would replace
-the paths that reach that pin. The views carry arcs to ``scan_out[0]`` from ``clk_port`` and to
+The other end has no delay of its own. The views carry arcs to ``scan_out[0]`` from ``clk_port`` and to
 ``scan_out[3]`` from ``clk_ring``, whose pins take ``scan_clk`` through the top's muxes in shift mode, and
 arcs to ``scan_out[1]`` and ``scan_out[2]`` from ``clk_mc``, whose pins join the die's ``clk_mcK`` pins, held
-at 0 in shift mode. Without the input delays the die's ``scan_out`` pins behind those two are unconstrained,
-and with them the sdc check fails on all 16 pins (run r11). The constraints keep the delays, so that every
-hop is timed, and the item is open in the sign-off's pending list.
+at 0 in shift mode. The hops from those two to the die's ``scan_out`` pins are therefore unclocked at the top,
+and the sign-off's constrained check finds 8 unconstrained die pins. Input delays at the partitions'
+``scan_out`` pins closed that check in run r11, but the sign-off's sdc check refuses an input delay on a pin
+inside the design, since it would replace the paths that reach it, and so did the early sign-off that CI runs.
+The item is open in the sign-off's pending list.
 
 The partitions are found as cells that are not hierarchical. The layout's timer gives ``is_hierarchical``
 as ``false`` and the sign-off's as ``0``, so the constraints accept both. In run r10 they tested for
 ``false`` alone, and the sign-off never set these delays. Flat timing reads the partitions' netlists, where
-these pins are no startpoints or endpoints, and the constraints then set neither delay.
+these pins are no startpoints or endpoints, and the constraints then set no delay.
 
 Exceptions
 ----------
