@@ -172,3 +172,30 @@ corner.
      - 1 gcell edge after global route
      - 0 judged, 0 router violations
      - 11,896 (71,492 cells)
+   * - r11
+     - rob_channel, unchanged, whole sign-off on the undated GDS copy
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +202.8
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,697 (cells), 57.9% utilization
+   * - r11a to r11c
+     - rob_top, hold repair after the swaps, scan feed as clock nets, slew repair versions
+     - GDS, not signed off (slew repair changed)
+     - +6.1 (hook's session)
+     - not recorded
+     - +7.1 (hook's session)
+     - 1 gcell edge after global route
+     - 0 router violations
+     - not recorded
+   * - r11
+     - rob_top, r11d (``390af6d``, constraints ``bb935e4``; timing again at ``f85d5ae``)
+     - GDS, whole sign-off: SIGNOFF FAIL (sdc; constrained with the committed constraints; two open)
+     - +31.0
+     - 0
+     - +17.8 (FF); flat shift -36.9 (SS), -62.1 (FF)
+     - 1 gcell edge after global route
+     - 0 judged, 0 router violations
+     - 12,326 (76,089 cells)

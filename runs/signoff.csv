@@ -16,16 +16,16 @@ rob_channel,timed_endpoints,34172
 rob_channel,wire_length_um,167928
 rob_top,bench_head_latency_cycles,6
 rob_top,bench_port_cycles_per_line,2
-rob_top,cell_area_um2,11896.2
+rob_top,cell_area_um2,12326.5
 rob_top,core_area_um2,35899
 rob_top,die_area_um2,74555.5
 rob_top,excepted_endpoints,132
 rob_top,exceptions,16
-rob_top,hold_slack_ns,-0.002409
+rob_top,hold_slack_ns,0.017787
 rob_top,max_delays_ns,10.941
 rob_top,period_ns,0.941
-rob_top,power_mw,57.7435
-rob_top,setup_slack_ns,0.030868
+rob_top,power_mw,83.3503
+rob_top,setup_slack_ns,0.030988
 rob_top,synth_cells,55562
-rob_top,timed_endpoints,79648
-rob_top,wire_length_um,955529
+rob_top,timed_endpoints,79664
+rob_top,wire_length_um,966043
