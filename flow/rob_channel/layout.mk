@@ -63,8 +63,11 @@ layout-channel-abstract: layout-channel-final
 layout-channel-view: layout-channel-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CHANNEL_LIB)
 
+# The abstract is replaced only when its content changes: the top's floorplan
+# restarts on a new one, and a partition routed again keeps its outline and pins.
 $(CHANNEL_LEF): $(CHANNEL_VIEW_DB)
-	LAYOUT_DB=$< LAYOUT_LEF=$@ $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/abstract.tcl
+	LAYOUT_DB=$< LAYOUT_LEF=$@.new $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/abstract.tcl
+	@if cmp -s $@.new $@; then rm -f $@.new; echo "layout: $@ unchanged"; else mv -f $@.new $@; fi
 
 define channel_view
 $(1): $$(CHANNEL_VIEW_DB) $$(CHANNEL_SDC) $$(LAYOUT_FLOW_DIR)/timing_view.tcl
