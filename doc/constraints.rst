@@ -146,14 +146,19 @@ needs and more. For setup it is 1 ns. The partition reads 118 ps from ``scan_in`
 reaches 206 ps after the pin, at SS (run r10), and its own 5 ns budget would leave no room after the die's
 5 ns at ``scan_in``. With that budget the layout read -404.8 ps at ``u_channel0/scan_in[2]`` in run r10.
 
-The other end has no delay of its own. The views carry arcs to ``scan_out[0]`` from ``clk_port`` and to
-``scan_out[3]`` from ``clk_ring``, whose pins take ``scan_clk`` through the top's muxes in shift mode, and
-arcs to ``scan_out[1]`` and ``scan_out[2]`` from ``clk_mc``, whose pins join the die's ``clk_mcK`` pins, held
-at 0 in shift mode. The hops from those two to the die's ``scan_out`` pins are therefore unclocked at the top,
-and the sign-off's constrained check finds 8 unconstrained die pins. Input delays at the partitions'
-``scan_out`` pins closed that check in run r11, but the sign-off's sdc check refuses an input delay on a pin
-inside the design, since it would replace the paths that reach it, and so did the early sign-off that CI runs.
-The item is open in the sign-off's pending list.
+The other end has no delay of its own. The views carry the arc to each ``scan_out`` from the clock pin of
+the tree whose flop ends the chain. Up to run r11 two of the four chains ended on ``clk_mc`` flops, whose pin
+joins the die's ``clk_mcK`` pin, held at 0 in shift mode, so the hops from them to the die's ``scan_out``
+pins were unclocked at the top, and the sign-off's constrained check found 8 unconstrained die pins. Input
+delays at the partitions' ``scan_out`` pins closed that check in run r11, but the sign-off's sdc check
+refuses an input delay on a pin inside the design, since it would replace the paths that reach it, and so did
+the early sign-off that CI runs. Since run r12 the partition's stitch ends every chain on a run of
+``clk_port`` or ``clk_ring`` flops (``SCAN_END_TREES`` in the partition's layout settings), whose pins take
+``scan_clk`` through the top's muxes in shift mode: three chains end on ``clk_port`` and one on
+``clk_ring``, each behind a run of ``clk_mc`` flops and one lockup latch. Each chain so crosses from
+``clk_mc`` into the other tree, a crossing that the partition's constraints already bound. No chain passes
+between ``clk_port`` and ``clk_ring``, which have no paths and so no exception: in run r12a a chain that did
+read -160 ps at SS in func mode, from its lockup latch on ``clk_port`` to a ``clk_ring`` flop.
 
 The partitions are found as cells that are not hierarchical. The layout's timer gives ``is_hierarchical``
 as ``false`` and the sign-off's as ``0``, so the constraints accept both. In run r10 they tested for

@@ -303,7 +303,8 @@ is an ``SDFH`` scan flop, whose only output is inverted, so a chain of odd
 length delivers the inverse of what entered it. A ``DLLx1`` lockup latch,
 clocked by the tree that the chain leaves, stands wherever a chain passes
 to another tree. In shift mode every tree runs on ``scan_clk``. The table
-gives the chains of run r09, whose lengths and latches are those of r07.
+gives the chains of run r12: the top's lengths and latches are those of
+r07, and the partition's chains were cut again in r12.
 The layout writes each level's chains to ``scan_chains.txt``, and that of
 the release run is the reference. At the top each chain's runs are ordered
 by clock leaf after the tree, so the order of flops differs from r07.
@@ -335,23 +336,11 @@ by clock leaf after the tree, so the order of flops differs from r07.
      - ``clk_port``
      - 0
      - same
-   * - 4k+4
+   * - 4k+4, 4k+5, 4k+6
      - partition ``k``
      - 2,086
-     - ``clk_port``
-     - 0
-     - same
-   * - 4k+5
-     - partition ``k``
-     - 2,086
-     - ``clk_port`` (1,643), ``clk_mc`` (443)
+     - ``clk_mc`` (843), ``clk_port`` (1,243)
      - 1
-     - same
-   * - 4k+6
-     - partition ``k``
-     - 2,086
-     - ``clk_mc``
-     - 0
      - same
    * - 4k+7
      - partition ``k``
@@ -360,7 +349,8 @@ by clock leaf after the tree, so the order of flops differs from r07.
      - 1
      - inverted
 
-That makes 51,518 flops and 9 lockup latches in an instance. ``make
+That makes 51,518 flops and 17 lockup latches in an instance. Each
+partition chain ends on a ``clk_port`` or ``clk_ring`` flop (run r12). ``make
 scan-shift-check`` drives a pattern through every chain of the final
 netlists and checks it at ``scan_out``.
 

@@ -276,18 +276,87 @@ namespace eval scan_stitch {
     set path [nearest_path [dict get $trees $tree] $x $y]
     set path [untangle $path 25]
     lappend order {*}$path
+    dict set tree_paths $tree $path
     lassign [center [lindex $path end]] x y
     puts "scan stitch: ordered $tree, [llength $path] flops"
   }
 
   # Cut balanced chains
+  # Where SCAN_END_TREES names trees, every chain ends on a run of one of
+  # them, and the other trees' flops are shared out ahead of those runs, so
+  # that each scan_out leaves a tree named there. A partition's view carries
+  # the arc to scan_out from the clock pin of the tree that the chain ends
+  # on, and only the trees named there take scan_clk through that pin at the
+  # top. Each named tree ends at least one chain, the larger ones more, and
+  # no chain takes runs of two named trees, so that a chain crosses between
+  # trees only where the constraints bound the crossing.
   set total [llength $order]
   set chain_flops {}
-  set start 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-    lappend chain_flops [lrange $order $start [expr {$start + $length - 1}]]
-    incr start $length
+  set end_trees {}
+  if {[info exists ::env(SCAN_END_TREES)]} {
+    set end_trees [lsearch -all -inline -exact -not $::env(SCAN_END_TREES) {}]
+  }
+  if {[llength $end_trees]} {
+    set head {}
+    set ends {}
+    foreach tree $tree_order {
+      if {$tree in $end_trees} {
+        lappend ends $tree
+      } else {
+        lappend head {*}[dict get $tree_paths $tree]
+      }
+    }
+    if {[llength $ends] != [llength $end_trees] || [llength $ends] > $chains} {
+      error "scan stitch: SCAN_END_TREES names $end_trees, and the trees are $tree_order"
+    }
+    set share [dict create]
+    foreach tree $ends {
+      dict set share $tree 1
+    }
+    for {set left [expr {$chains - [llength $ends]}]} {$left > 0} {incr left -1} {
+      set best ""
+      foreach tree $ends {
+        set load [expr {double([llength [dict get $tree_paths $tree]]) / [dict get $share $tree]}]
+        if {$best eq "" || $load > $best_load} {
+          set best $tree
+          set best_load $load
+        }
+      }
+      dict incr share $best
+    }
+    set tails {}
+    foreach tree $ends {
+      set path [dict get $tree_paths $tree]
+      set count [dict get $share $tree]
+      set start 0
+      for {set part 0} {$part < $count} {incr part} {
+        set length [expr {[llength $path] / $count + ($part < [llength $path] % $count ? 1 : 0)}]
+        lappend tails [lrange $path $start [expr {$start + $length - 1}]]
+        incr start $length
+      }
+    }
+    set head_start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+      set tail [lindex $tails $chain]
+      set head_length [expr {max(0, $length - [llength $tail])}]
+      if {$chain == $chains - 1} {
+        set head_length [expr {[llength $head] - $head_start}]
+      }
+      lappend chain_flops [concat [lrange $head $head_start [expr {$head_start + $head_length - 1}]] $tail]
+      incr head_start $head_length
+    }
+    if {$head_start != [llength $head]} {
+      error "scan stitch: [expr {[llength $head] - $head_start}] flops left over when ending the chains on $end_trees"
+    }
+    puts "scan stitch: every chain ends on one of $end_trees, [join [lmap tree $ends {string cat $tree " " [dict get $share $tree]}] {, }] chains"
+  } else {
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+      lappend chain_flops [lrange $order $start [expr {$start + $length - 1}]]
+      incr start $length
+    }
   }
 
   # Keep first stages off chain ends

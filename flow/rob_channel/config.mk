@@ -26,6 +26,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
+# End every chain on a clk_port or clk_ring flop. The top holds the clk_mcK
+# pins at 0 in shift mode, so a chain that ends on a clk_mc flop leaves its
+# die scan_out with no clocked arc in the partition's view (run r11).
+export SCAN_END_TREES = clk_port clk_ring
 
 # Timing corners
 export CORNERS = slow fast
