@@ -30,5 +30,24 @@ set ::SDC_MODE shift
 read_sdc $::env(CHANNEL_FLOW_SDC)
 unset ::SDC_MODE
 set_propagated_clock [all_clocks]
+
+# Ask more hold of the controller-side inputs in shift mode
+# At the top the die's mcK_* and rst_mcK_n pins lie on these pins, and their
+# shift-mode budget counts from the top's registers, whose reference comes
+# well ahead of this partition's clk_mc half: the top's root clock mux and
+# its longer tree widen the early arrival there, and the clk_mc half takes
+# scan_clk after the partition's mean. In run r11 flat timing read -36.9
+# and -62.1 ps at SS and FF on the mc_* inputs where the partition alone
+# read +78.1 and +22.8 ps, 115 and 85 ps apart; in run r12a, with only the
+# mc_* inputs so kept, rst_mc_n's paths to the first stages of both its
+# synchronizers read -30.1 ps at FF. The buffers go in here, since the die
+# pins lie on the partition's pins and the top has no room for them. As
+# with the boundary paths in func mode, the minimum delays are lowered in
+# this session only.
+set shift_reference [at_mean_arrival scan_clk]
+set shift_lower [expr {$::env(CHANNEL_SHIFT_MC_HOLD) - $::env(HOLD_SLACK_MARGIN)}]
+set shift_inputs [get_ports -filter "direction == input" {mc_* rst_mc_n}]
+set_input_delay {*}$shift_reference -min -add_delay -$shift_lower $shift_inputs
+puts "timing modes: [llength $shift_inputs] mc_* and rst_mc_n inputs keep $::env(CHANNEL_SHIFT_MC_HOLD) ps of hold in shift mode"
 set_mode func
 puts "timing modes: func and shift, scenes [lmap scene [get_scenes] {get_name $scene}]"
