@@ -8,7 +8,11 @@ estimate_parasitics -global_routing
 # repair of the stock step stays off, since its buffers over the
 # partitions overflowed the routes.
 global_route -start_incremental
-repair_timing_helper
+# Leave out the finish of setup repair. In run r12a its last step, after
+# the hold rounds, added 18,335 buffers (2.8% of area) where the setup
+# slack was already met, mostly against crosstalk over the partitions, and
+# the global route's overflow rose from 206 to 36,562 and failed (GRT-0232).
+repair_timing_helper -skip_last_gasp
 
 # Buffer the ports
 # Timing repair may take a lone buffer behind a port out again.
@@ -69,6 +73,57 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "slew repair: [dict size $slew_nets] nets over [format %.0f $slew_limit] ps, [llength $kept] other nets kept"
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair the scan_mode nets as switching nets
+# Both modes hold scan_mode by case analysis, so the timer gives its nets no
+# slew and the repair above passes them by, while sign-off still limits
+# their slew: in run r11 the select net of the root clock muxes, an INVx1
+# over 134 um, read 421 ps at SS. The nets from the port through its buffers
+# and inverters are repaired alone, in func mode with the case analysis
+# lifted, and the port is held at 0 again after.
+proc mode_pin_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net == "NULL" || [$net getName] in $nets} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set mode_nets [mode_pin_nets scan_mode]
+foreach net $kept {
+  if {[$net getName] in $mode_nets} {
+    $net setDoNotTouch 0
+  }
+}
+foreach name [dict keys $slew_nets] {
+  set db_net [[ord::get_db_block] findNet $name]
+  if {$db_net ne "NULL" && $name ni $mode_nets && ![$db_net isDoNotTouch]} {
+    $db_net setDoNotTouch 1
+    lappend kept $db_net
+  }
+}
+set_mode func
+unset_case_analysis [get_ports scan_mode]
+puts "slew repair: [llength $mode_nets] nets of scan_mode repaired with its case analysis lifted: [join $mode_nets {, }]"
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 foreach net $kept {
   $net setDoNotTouch 0
 }
