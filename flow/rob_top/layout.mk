@@ -69,7 +69,8 @@ layout-top-route: layout-top-cts $(TOP_ROUTE_SETTINGS)
 # The flow tracks the final report by its log, so a changed setting
 # removes that log and the GDS.
 TOP_FINISH_SETTINGS := $(TOP_RESULTS)/.6_report.settings
-$(TOP_FINISH_SETTINGS): $(LAYOUT_FLOW_DIR)/rob_top/finish.mk $(LAYOUT_FLOW_DIR)/rob_top/clock_report.tcl
+$(TOP_FINISH_SETTINGS): $(LAYOUT_FLOW_DIR)/rob_top/finish.mk $(LAYOUT_FLOW_DIR)/rob_top/clock_report.tcl \
+  $(LAYOUT_FLOW_DIR)/rob_top/final_eco.tcl
 	@rm -f $(TOP_WORK)/logs/asap7/rob_top/base/6_report.log $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	@touch $@
 	@echo "layout: rob_top restarts at 6_report"
