@@ -199,3 +199,66 @@ corner.
      - 1 gcell edge after global route
      - 0 judged, 0 router violations
      - 12,326 (76,089 cells)
+   * - r12a
+     - rob_channel, chain ends on ``clk_port`` and ``clk_ring`` flops, 100 ps of shift hold on ``mc_*``
+     - GDS, whole sign-off: 27 passed, ``record`` failed on moved figures (first cut of the chain ends stopped after the tree at -160.3 ps)
+     - +124.0
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,774 (cells)
+   * - r12a
+     - rob_top on r12a, from the tree on
+     - global route failed (GRT-0232) after the repair's last step added 18,335 buffers
+     - not recorded
+     - not recorded
+     - not recorded
+     - 36,562
+     - none routed
+     - not recorded
+   * - r12b
+     - rob_top on r12a, repair at global route without its last step, ``scan_mode`` nets repaired
+     - GDS; sign-off ``--only slack,electrical`` and own checks
+     - +26.7
+     - 0
+     - +14.1 (sign-off); flat shift -30.1 (FF, ``rst_mc1_n``), -12.6 (TT)
+     - 9,966 before rerouting, closed
+     - 0 router violations
+     - not recorded
+   * - r12c
+     - rob_channel, ``rst_mc_n`` kept with ``mc_*``
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS
+     - +120.9
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 judged, 0 router violations
+     - 4,775 (cells), 58.4% utilization
+   * - r12d
+     - rob_top on r12c, 50 ps more hold uncertainty at the partitions' clock pins in shift mode
+     - GDS, not signed off (dropped)
+     - +9.9 (hook's session)
+     - not recorded
+     - -35.4 (hook's session, with the ports' 25 ps margin)
+     - 11,269 before rerouting, closed
+     - 0 router violations
+     - not recorded
+   * - r12e
+     - rob_top on r12c, committed flow up to detailed routing
+     - GDS; whole sign-off stopped after its timing checks (setup -3.5 ps at SS)
+     - -3.5
+     - -20.3
+     - passed (sign-off)
+     - 9,691 before rerouting, closed
+     - 0 router violations
+     - not recorded
+   * - r12f
+     - rob_top r12e with the threshold swaps after fill (``d940423``)
+     - GDS, whole sign-off with ``--record``: SIGNOFF OPEN (27 passed; parasitics and electrical open under their rows)
+     - +2.6
+     - 0
+     - +3.6 (FF, shift); flat shift -7.5 (FF); flat func setup -60.0 (SS, ``scan_in[5]``)
+     - 9,691 before rerouting, closed
+     - 0 judged, 0 router violations
+     - 12,426 (77,786 cells)
