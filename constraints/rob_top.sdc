@@ -183,13 +183,17 @@ if {$sdc_mode eq "func"} {
   # The views hold scan_in to no clock, since in func mode it has only a bound for setup.
   # Hold the hops into each partition's scan_in to the partition's own shift-mode budget for it, 0 ps at least
   # from the mean arrival at its registers. That mean is the arrival at its scan_clk pin and the partition's
-  # mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). The slow figure serves at every
-  # corner, which asks more hold at FF than the partition needs, where the top's repair can add delay on these
-  # nets. At most 1 ns after the scan_clk pin bounds the hops for setup: the partition's layout
+  # mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). One figure serves every corner,
+  # and the fast one is taken: the hop's delay and the partition's latency scale alike from FF to SS
+  # (134.5 ps and 215.2 ps, 1.6 times), so the delay that meets it at FF meets the slow figure at SS, which
+  # flat timing checks at each corner on the partitions' netlists. The slow figure at every corner asked
+  # about 80 ps more at FF than the partition needs, and the top's repair met it with 22 hold buffers on
+  # scan_in[5]'s hop, which then missed its func-mode bound at SS by 60 ps (run r12). At most 1 ns after the
+  # scan_clk pin bounds the hops for setup: the partition's layout
   # reads 118 ps from scan_in to a flop that its clock reaches 206 ps after the pin, at SS (run r10), while its
   # own budget of 5 ns would leave no room for the die's 5 ns at scan_in.
   set chain_heads [get_pins -quiet -of_objects $partition_cells -filter "direction == input && name =~ scan_in*"]
-  set partition_latency 215.2
+  set partition_latency 134.5
   foreach head $chain_heads {
     set reference {}
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -140,9 +140,14 @@ The partitions' timing views are written in func mode. There ``scan_in`` has onl
 views hold it to no clock, and the top's sign-off cannot see the chain hops into the partitions. Where the
 partitions are read through their views, the top's shift mode therefore ends each hop at the partition's
 ``scan_in`` pin with an output delay against the arrival at the partition's ``scan_clk`` pin. For hold it is
-moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). The slow
-figure serves at every corner, so that the top's repair adds the delay on these nets that the fast corner
-needs and more. For setup it is 1 ns. The partition reads 118 ps from ``scan_in`` to a flop that its clock
+moved by the partition's mean latency behind that pin: 215.2 ps at SS and 134.5 ps at FF (run r09). One
+figure serves every corner, since one set of constraints is read at all of them. Up to run r12 the slow
+figure served, so that the top's repair added the delay on these nets that the fast corner needs and more:
+about 80 ps more at FF, which on ``scan_in[5]``'s hop took 22 hold buffers and missed that hop's func-mode
+bound of one ``clk_port`` period at SS by 60 ps in flat timing (run r12). Since run r13 the fast figure
+serves. The hop's delay and the partition's latency scale alike from FF to SS (1.6 times for the latency),
+so the delay that meets 134.5 ps at FF meets 215.2 ps at SS; flat timing checks the hop against the
+partition's own flops at each corner. For setup it is 1 ns. The partition reads 118 ps from ``scan_in`` to a flop that its clock
 reaches 206 ps after the pin, at SS (run r10), and its own 5 ns budget would leave no room after the die's
 5 ns at ``scan_in``. With that budget the layout read -404.8 ps at ``u_channel0/scan_in[2]`` in run r10.
 
