@@ -311,3 +311,91 @@ if {$worst < $hold_margin} {
   lassign [eco_worst_hold] worst endpoint
   puts [format "route eco: hold %.1f ps at %s, setup %.1f ps after the hold repair" $worst $endpoint [eco_worst_setup]]
 }
+
+# Pad the die's inputs that the hold repair leaves
+# The ports keep TOP_PORT_HOLD in this session, and the hold repair above
+# leaves the wb_line paths into u_tracker.port_fold short of it, since it
+# pads at their endpoints, where the fold's setup at SS has no room: in
+# run r12 it left -33.6 ps here at u_tracker.port_fold[3] from wb_line[21],
+# and flat timing read -7.5 ps in shift mode at FF. The same port's branch
+# into the fold has room: 117.1 ps of setup at SS here. So each input port
+# that misses hold gets delay buffers behind its port buffer, before the
+# loads that miss, one at a time until they meet the flow's own hold
+# margin without the ports' extra (HOLD_SLACK_MARGIN less the difference
+# to TOP_PORT_HOLD, as the session counts it), while every such load keeps
+# the pad floor of setup slack; a buffer that takes a load under the floor
+# is taken out again. On the routed database of run r12 a buffer gained
+# about 13 ps of hold at FF and cost about 30 ps of setup at SS, and flat
+# timing read about 27 ps more hold on these paths than this session.
+# Slacks are those of every scene of both modes.
+proc eco_pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+proc eco_port_loads {bterm} {
+  # The net behind the port buffer, or the port's own net
+  set net [$bterm getNet]
+  set iterms [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          set iterms [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+        }
+      }
+    }
+  }
+  return [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_floor 15.0
+set pad_target [expr {2 * $::env(HOLD_SLACK_MARGIN) - $::env(TOP_PORT_HOLD)}]
+set pad_most 6
+set padded {}
+set before [eco_masters]
+set started 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(host_|wb_)} $port] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [lmap pin [eco_port_loads $bterm] {
+    expr {[eco_pin_slack $pin min] < $pad_target ? $pin : ""}
+  }] ""]
+  if {![llength $loads]} {
+    continue
+  }
+  if {!$started} {
+    global_route -start_incremental
+    set started 1
+  }
+  set hold [tcl::mathfunc::min {*}[lmap pin $loads { eco_pin_slack $pin min }]]
+  set setup [tcl::mathfunc::min {*}[lmap pin $loads { eco_pin_slack $pin max }]]
+  set first [list $hold $setup]
+  set count 0
+  while {$hold < $pad_target && $count < $pad_most} {
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $loads -load_pins_on_diff_nets -buffer_name port_hold -net_name port_hold_net]
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $loads { eco_pin_slack $pin min }]]
+    set setup_after [tcl::mathfunc::min {*}[lmap pin $loads { eco_pin_slack $pin max }]]
+    if {$setup_after < $pad_floor} {
+      remove_buffers [list $buffer]
+      break
+    }
+    set hold $hold_after
+    set setup $setup_after
+    incr count
+  }
+  lappend padded [format "%s: %d buffers, %d loads, hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
+    $port $count [llength $loads] [lindex $first 0] $hold [lindex $first 1] $setup]
+}
+foreach line $padded {
+  puts "route eco: port pad $line"
+}
+if {$started} {
+  eco_route_changes $before "port pads"
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  lassign [eco_worst_hold] worst endpoint
+  puts [format "route eco: hold %.1f ps at %s, setup %.1f ps after the port pads" $worst $endpoint [eco_worst_setup]]
+}
