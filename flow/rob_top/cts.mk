@@ -38,8 +38,15 @@ export CLOCK_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
 
-# The die's ports keep 25 ps of hold. With 5 ps, sign-off's extraction read
+# The die's ports keep 15 ps of hold. With 5 ps, sign-off's extraction read
 # up to 15 ps less on wb_line into u_tracker.port_fold in shift mode at FF,
 # where the reference register and the capture register share little of
-# the tree (run r08).
-export TOP_PORT_HOLD = 25
+# the tree (run r08). With 25 ps (runs r09 to r13) the repair met it with
+# hold buffers at the D pins of u_tracker.port_fold, which every wb_line
+# path into the fold shares: four of them, 144 ps at SS, on the slowest
+# path, from wb_line[33], whose setup the sign-off read at -7.2 ps in run
+# r13, while flat timing read +17.5 ps of hold at FF from that port (and
+# +1.9 ps or more from the others, after their own pads). The ports whose
+# paths miss get their delay on their own branch after routing
+# (route_eco.tcl), where the fast paths have the room.
+export TOP_PORT_HOLD = 15
