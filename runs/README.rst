@@ -262,3 +262,30 @@ corner.
      - 9,691 before rerouting, closed
      - 0 judged, 0 router violations
      - 12,426 (77,786 cells)
+   * - r13
+     - rob_top on r12c, scan hops into the partitions held to the FF latency, pads on the die's inputs (``5b5ed8c``)
+     - GDS, whole sign-off with ``--record``: SIGNOFF FAIL (setup -7.2 ps at SS; parasitics and electrical open)
+     - -7.2
+     - -7.2
+     - +12.1 (FF); flat shift -2.2 (FF, top to ``u_channel1``); flat func setup -11.3 (SS, ``wb_line[33]``)
+     - 8,873 before rerouting, closed
+     - 0 judged, 0 router violations
+     - 12,350 (76,877 cells)
+   * - r14a
+     - rob_top on r12c, ports' hold 15 ps, swaps after fill tried against hold (6 threads, own folder)
+     - GDS; sign-off ``--only slack,electrical`` and flat sessions
+     - +6.2
+     - 0
+     - +18.5 (FF); flat shift +1.6 (FF); flat func setup +5.2 (SS)
+     - 8,926 before rerouting, closed
+     - 0 router violations
+     - not recorded
+   * - r14
+     - rob_top, the r14a flow in the build folder (8 threads, ``6d5ea99``)
+     - GDS, whole sign-off with ``--record``: SIGNOFF OPEN (27 passed; parasitics and electrical open under their rows); own checks PASS
+     - +6.2
+     - 0
+     - +18.5 (FF); flat shift +1.6 (FF)
+     - 8,926 before rerouting, closed
+     - 0 judged, 0 router violations
+     - 12,364 (77,047 cells)
