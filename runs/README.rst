@@ -289,3 +289,12 @@ corner.
      - 8,926 before rerouting, closed
      - 0 judged, 0 router violations
      - 12,364 (77,047 cells)
+   * - r15
+     - both levels, ``make signoff`` from a clean clone at ``74abe0b``
+     - GDS at both levels; partition SIGNOFF PASS, top SIGNOFF OPEN (28 passed; parasitics and electrical open under their rows); own checks PASS
+     - +120.9; +6.2
+     - 0
+     - +6.2 (partition, FF); +18.5 (top, FF); flat shift +1.6 (FF)
+     - 8,926 before rerouting, closed
+     - 0 judged, 0 router violations
+     - 12,364 (77,047 cells)

@@ -190,3 +190,24 @@ the router detours the repair's nets.
 
 The routed top is in ``doc/pictures/rob_top_routed.png`` and the hold report
 in ``doc/hold_report.rst``, both from r14.
+
+Clean checkout (r15)
+--------------------
+
+``make signoff SIGNOFF_JOBS=8 LAYOUT_CORES=8`` from a clean clone at
+``74abe0b`` (the records above and the README), with an empty build folder,
+took 133 minutes: synthesis 24 s, the partition's layout 271 s and sign-off
+1,336 s, the top's layout from synthesis on 1,439 s and sign-off 4,562 s, the
+own checks about 6 minutes. The top's repair, pad and swap figures match
+r14's line for line (overflow 8,926 before rerouting; 20 pad buffers; 471
+swaps, setup +20.3 ps in the hook's session), and so do the sign-off's::
+
+    SIGNOFF PASS rob_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rob_top (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: OPEN, every miss is pending (top_signoff)
+
+Both levels passed their ``record`` check against ``runs/signoff.csv``: setup
++120.9 and +6.2 ps, hold +6.2 and +18.5 ps, 25,601 and 77,047 placed cells.
+Every own check passed, with the figures of r14 (flat shift-mode hold at FF
++1.6 ps, flat func-mode setup at SS +5.2 ps at the top, top hold buffers
+8.65%).
