@@ -70,8 +70,8 @@ That change was taken back before r09, whose draw differs from r07's at most whe
    * - ``rob_top`` 98
      - ``!hit`` left out of the flush branch of ``parked`` in
        ``rob_tag_state``
-     - survives, not proved
-     - See below.
+     - survives, proved equivalent under the controller protocol
+     - See below. The proof ``tag_park`` shows it.
    * - ``rob_top`` 19 (new draw)
      - ``clk_scan`` of ``u_channel0.u_mc_clock_mux`` stuck at 0, so the
        partition's ``clk_mc`` flip-flops get no clock in shift mode
@@ -81,21 +81,58 @@ That change was taken back before r09, whose draw differs from r07's at most whe
        shift mode, which the interface does not allow, would show it. The
        scan shift simulation of the netlists covers these clock pins.
 
-Mutant 98 at the top changes ``parked`` only when a tag is accepted in a
-cycle in which its channel flushes, while the tag is not live (allocated and
-not complete) and still waits on a tracker entry. A tag that parks is
-allocated and not complete, and it stays parked only until it is woken, the
-flush clears it or it completes. It can complete while parked only if a line
-completion names it, and a controller answers only reads that were issued,
-while a parked read has none issued. So no tag is parked when the pool
-offers it again, and the term is 0 whenever a tag is accepted. This rests on
-the controllers keeping their protocol: a controller that answers a read
-that was never issued can complete a parked tag, and the mutant then parks
-the tag again when it is reused in a flush. The bench's controller models
-keep the protocol, so no run does that. The sign-off command's
-own proof of the mutant did not finish in its time limit, and a proof over
-the whole top with the partitions and the controller protocol was not
-attempted, so the survivor stays within the bars.
+Mutant 98 at the top changes ``parked`` of tag 73 only when the tag is
+accepted in a cycle in which its channel flushes, while the tag is not live
+(allocated and not complete) and still waits on a tracker entry. The pool
+offers only a tag that is not in use, and a tag can be freed only once it is
+complete. A tag that parks is in use and not complete, and it stays parked
+until it is woken or a flush clears it, because only a line completion that
+names it could complete it, and a controller answers only reads that were
+issued, while a parked read has none issued. So no tag is parked when the
+pool offers it again, and the term is 0 whenever a tag is accepted.
+
+The proof ``tag_park`` checks this on ``rob_request_ingress``,
+``rob_tag_pool``, ``rob_tag_state`` and ``rob_dispatch``, joined as in
+``rob_top`` and with the top's flush stretch. It asserts that, in every cycle
+in which the flush branch is taken for tag 73 and the tag is accepted, the
+mutant's expression (``!live && waiting && !wake``) is 0, as the RTL's is. The
+host requests, channel resets, port reset, tracker matches, acknowledges,
+credits and return-path flags are free. The tag table is modelled by the
+channel of each row, which is all that a re-dispatched read takes from it.
+Two inputs keep rules:
+
+- A tag is freed (``free_valid``) only while it is in use and complete, which
+  is the check that ``rob_tag_state`` makes itself.
+- A line completion (``line_done_valid``) names only a tag whose read S2 has
+  sent since the tag was last accepted, and no other line completion has
+  named that tag since then.
+
+The second rule is the controller protocol seen from the tag state. The
+crossbar reports a line completion when a line's last beat arrives, a
+partition returns a line, or an atomic's old value, only for a read that its
+controller answered, and a controller answers only reads that were issued,
+each of them once. A port reset makes each partition discard the answers to
+reads issued before it, and a tag that a channel reset fails rejoins the free
+map only once its partition reports its return path empty, so no answer to an
+older read arrives after the tag is accepted again.
+
+The proof closes by k-induction with invariants that it checks as well. A
+request stands in at most one place (the two request slots, S1, S2, the park
+register, the re-dispatch slot and its pending read), and while it is still to
+be sent its tag is in use, not complete, has no read outstanding and is
+neither parked nor marked for re-dispatch. A parked tag and a tag marked for
+re-dispatch are in use and not complete. The pool offers no tag that is in
+use, and the acceptance record agrees with the tag it names.
+
+The task ``refuted`` leaves the protocol rule out, and the check fails, as it
+must. In its trace tag 0 parks, a line completion names it although its read
+was never sent, and the tag is freed while it is still parked. When it is
+accepted again in a flush of its channel, the mutant parks it once more. The
+pool offers tag 73 only after tags 0 to 72 are in use, which is too deep for
+a search, so ``refuted`` and the covers of ``reach`` take tag 0. No
+controller model of the bench answers a read that was never issued, so no
+run can show the mutant, and the proof answers it under the protocol. The
+sign-off command's own proof of the mutant did not finish in its time limit.
 
 Proofs
 ------
@@ -132,10 +169,37 @@ with the ``abc`` engines, which can hang on a long temporary path.
      - smtbmc
      - counterexample at step 1, as it must
      - 1 s
+   * - ``tag_park``, ``proof``
+     - Under the two input rules, mutant 98's expression is 0 whenever the
+       flush branch accepts tag 73, with the invariants of the mutant check
+     - smtbmc, k-induction, depth 6
+     - proved
+     - 297 s
+   * - ``tag_park``, ``pdr``
+     - The same without the invariants
+     - abc pdr
+     - undecided (stopped at the time limit, PDR at frame 11)
+     - 30 min
+   * - ``tag_park``, ``refuted``
+     - The same for tag 0 with the line completion rule left out, which is
+       false
+     - smtbmc
+     - counterexample at step 23, as it must
+     - 194 s
+   * - ``tag_park``, ``reach``
+     - Under the rules, tag 0 parks, and tag 0 is accepted in a flush of its
+       channel while it is not live
+     - smtbmc, cover
+     - reached at steps 17 and 9
+     - 55 s
 
 Every input of the scheduler is free in these proofs (``checks`` is held at
 0, so that its own assertions stay out), so what holds there holds in the
-partition.
+partition. In ``tag_park`` the inputs that the four modules take from the
+rest of the top are free as well, except the free and line completion inputs,
+which keep the rules given under the mutant check. ``checks`` and
+``scan_enable`` are held at 0 there, so the result holds in ``rob_top``
+wherever the rules hold.
 
 Return buffer reuse when full
 -----------------------------
@@ -153,8 +217,10 @@ The proofs in ``formal/return_buffer.sby`` take the crossbar alone. Its
 completion reads (``read_request``, ``read_retry``) are free, and each
 partition's return beats follow line order (beats 0 to 3 with the last flag
 on beat 3, one line at a time). Each task adds what a partition can send, and
-asks whether a buffer fills (``&entry_held``) or, in ``reuse``, whether a
-half-line arrives at a full buffer. The times were taken on a loaded machine.
+asks whether a buffer fills (``&entry_held``) or, from ``reuse`` on, whether a
+half-line arrives at a full buffer. The tasks run PDR, except ``reuse_trace``
+and ``reuse_rate_induction``, which run smtbmc with Yices. The times were
+taken on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +260,56 @@ half-line arrives at a full buffer. The times were taken on a loaded machine.
      - 20 min
    * - ``reuse``
      - as ``clocks``, a half-line arriving at a full buffer
-     - undecided (PDR at frame 28)
+     - undecided (PDR at frame 28), reached by ``reuse_trace``
      -
      - 20 min
+   * - ``reuse_trace``
+     - as ``reuse``, with partition 0 alone returning lines with even tags
+       in cycles 8 to 15 and 18 to 23, and retried reads to bank 0 in
+       cycles 12, 16 and 20
+     - reaches
+     - 24
+     - 117 s
+   * - ``reuse_rate``
+     - as ``rate``, a half-line arriving at a full buffer
+     - undecided (stopped at the time limit, PDR at frame 34)
+     -
+     - 25 min
+   * - ``reuse_rate_induction``
+     - as ``reuse_rate``, with the crossbar's invariants asserted
+     - undecided (induction fails at depth 16)
+     -
+     - 22 s
 
 In the ``clocks`` trace, partition 0 returns two lines with odd tags, the
 second in six consecutive cycles from beats it held back, while retried
 completion reads win its banks whenever it holds at most two half-lines. The
 real crossing holds nothing back, so the trace shows only that the
 crossbar's own logic does not keep a buffer from filling, as the workload run
-does too. Without atomics' old values, a half-line that arrives at a full
-buffer needs four beats in four consecutive cycles around the cycle in which
-the buffer fills, because a line's half-lines arrive at least two cycles
-apart. The real crossing hands on a beat as soon as it has one, so such a
-burst needs the synchronizer's phase to bunch beats, and whether it and the
-completion's reads allow it is still undecided. No test reaches it.
+does too.
+
+In the ``reuse_trace`` trace, partition 0 returns four lines with even tags,
+so every half-line goes to bank 0 or 1. Retried reads win bank 0 in cycles 12,
+16 and 20, in which partition 0 owns it with at most two half-lines held, so
+the first half-lines of the first two lines stay. The third line's half-lines
+arrive in cycles 20 and 22 and fill the buffer in cycle 23, in which partition
+0 owns bank 3 and nothing leaves. The fourth line's first half-line arrives in
+cycle 24 and is loaded into the entry of the oldest half-line for bank 0,
+which leaves in that cycle because its write wins, so nothing overflows. The
+beats come in runs of eight and six consecutive cycles, which only beats held
+back in the crossing allow. So the reuse works and can be reached from the
+crossbar's ports, while the trace says nothing about the real crossing, which
+hands on a beat as soon as it has one.
+
+Without atomics' old values, a half-line that arrives at a full buffer needs
+four beats in four consecutive cycles around the cycle in which the buffer
+fills, because a line's half-lines arrive at least two cycles apart. The task
+``reuse_rate`` asks whether that happens when no five beats fall in five
+consecutive cycles, the bound that the synchronizer's phase gives. PDR did not
+decide it in 25 minutes. A k-induction with the crossbar's own invariants
+(capture and assembly state, the leaving entry, the age order and the bank
+rotation) fails at once, because its counterexample to induction starts from a
+full buffer that these invariants do not exclude, and in which the free clock
+of the multiclock model stays low until its last step. Whether the real
+crossing and the completion's reads allow the reuse is still undecided, and no
+test reaches it.

@@ -60,6 +60,42 @@ module return_buffer (
   end
 `endif
 
+  // Check that the bank rotation is one-hot (RETURN_INVARIANTS)
+`ifdef RETURN_INVARIANTS
+  always_comb begin
+    if (started) begin
+      assert ($countones(u_crossbar.turn) == 1);
+    end
+  end
+`endif
+
+  // Steer one partition to a reuse (RETURN_REUSE_TRACE)
+  // Partition 0 returns four lines with even tags, so that every half-line goes
+  // to bank 0 or 1, and retried reads win bank 0 whenever partition 0 owns it
+  // with at most two half-lines held. Two half-lines for bank 0 then wait while
+  // a third line arrives, and the buffer is full when the next line starts.
+`ifdef RETURN_REUSE_TRACE
+  logic [4:0] cycle;
+
+  always_ff @(posedge clk) begin
+    if (!started) begin
+      cycle <= 5'd0;
+    end else if (cycle != 5'd31) begin
+      cycle <= cycle + 5'd1;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assume (ret_valid[3:1] == 3'd0);
+      assume (ret_valid[0] == ((cycle >= 5'd8 && cycle <= 5'd15) || (cycle >= 5'd18 && cycle <= 5'd23)));
+      assume (!ret_tag[0][0]);
+      assume (read_request == ((cycle == 5'd12 || cycle == 5'd16 || cycle == 5'd20) ? 4'b0001 : 4'b0000));
+      assume (read_retry[0]);
+    end
+  end
+`endif
+
   // Keep each partition's beats in line order
   // A line's beats come as 0, 1, 2, 3 with the last flag on beat 3, one line
   // at a time and with one tag. An atomic's old value is one beat 0 with the
@@ -150,6 +186,48 @@ module return_buffer (
         line_tag[k] <= ret_tag[k];
       end
     end
+
+    // Check the crossbar's invariants for k-induction (RETURN_INVARIANTS)
+`ifdef RETURN_INVARIANTS
+    logic [3:0] owned_bank;
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        owned_bank[b] = u_crossbar.owner[b][k];
+      end
+    end
+
+    always_comb begin
+      if (started) begin
+        assert (u_crossbar.capture_valid[k] == recent[0]);
+        if (u_crossbar.capture_valid[k]) begin
+          assert (expected[k] == u_crossbar.capture_beat[k] + 2'd1);
+          assert (u_crossbar.capture_last[k] == (u_crossbar.capture_beat[k] == 2'd3));
+          assert (u_crossbar.assembly_valid[k] == u_crossbar.capture_beat[k][0]);
+        end else begin
+          assert (u_crossbar.assembly_valid[k] == expected[k][0]);
+        end
+        assert ((u_crossbar.leaving[k] & ~u_crossbar.entry_held[k]) == 4'd0);
+        assert ($countones(u_crossbar.leaving[k]) <= 1);
+        assert (u_crossbar.leaving_data[k] == u_crossbar.leaving[k]);
+        assert ((u_crossbar.written_last[k] & ~u_crossbar.entry_valid[k]) == 4'd0);
+        for (int i = 0; i < 4; i++) begin
+          if (u_crossbar.entry_held[k][i]) begin
+            assert ($countones(u_crossbar.entry_bank[k][i]) == 1);
+            assert (!u_crossbar.entry_older[k][i][i]);
+            for (int j = 0; j < 4; j++) begin
+              if (j != i && u_crossbar.entry_held[k][j]) begin
+                assert (u_crossbar.entry_older[k][i][j] != u_crossbar.entry_older[k][j][i]);
+              end
+            end
+          end
+          if (u_crossbar.leaving[k][i]) begin
+            assert (u_crossbar.entry_bank[k][i] == owned_bank);
+          end
+        end
+      end
+    end
+`endif
 
     // No partition fills its buffer, or with RETURN_REUSE, no half-line
     // arrives at a full buffer
