@@ -36,7 +36,7 @@ endef
 hold-report: hold-report-inputs
 	@$(MAKE) --no-print-directory -f $(ROOT)/Makefile hold-report-buffers $(addprefix $(HOLD_OUT)/hold_classes_,$(addsuffix .tsv,$(HOLD_SESSIONS)))
 	python3 $(ROOT)/checks/hold_report_doc.py --folder $(HOLD_OUT) --run "$(HOLD_RUN)" \
-	  --commit "$$(git -C $(ROOT) describe --always --dirty)" \
+	  --commit "$$(git -C $(ROOT) describe --always --dirty)" --root $(ROOT) \
 	  --inputs "$(filter-out $(TOP_SDC) $(CHANNEL_SDC),$(HOLD_INPUTS))" \
 	  --out $(HOLD_OUT)/hold_report.rst
 

@@ -2,6 +2,7 @@
 # Hold report document
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -42,6 +43,7 @@ parser.add_argument("--folder", required=True, type=Path)
 parser.add_argument("--run", required=True)
 parser.add_argument("--commit", required=True)
 parser.add_argument("--inputs", required=True)
+parser.add_argument("--root", required=True, type=Path)
 parser.add_argument("--out", required=True, type=Path)
 options = parser.parse_args()
 if not options.run.strip():
@@ -263,7 +265,11 @@ lines = [
     "",
 ]
 for name in dict.fromkeys(options.inputs.split()):
-    lines.append(f"- ``{name}``")
+    path = Path(os.path.normpath(Path(name).absolute()))
+    root = Path(os.path.normpath(options.root.absolute()))
+    if not path.is_relative_to(root):
+        fail(f"input {name} lies outside the project at {root}")
+    lines.append(f"- ``{path.relative_to(root)}``")
 lines += [
     "",
     "Hold in this design is set by where each register takes its clock. The top's ``clk_port`` tree feeds "

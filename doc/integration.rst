@@ -41,17 +41,24 @@ Keep-out
 ~~~~~~~~
 
 Each instance carries a 25 x 25 um keep-out for the die's thermal sensor,
-from (181.245, 179.515) to (206.245, 204.515) um in block coordinates, right
-of center between the memories and the upper edge. Inside it the block has
-no cells and no wires on M1 to M5 (the floorplan check confirms both on the
-routed top, run r07), and the hand-off abstract leaves it open on those
-layers. The block's own wires cross it on M6 and M7, about 400 signal nets
-on each layer (r07), and so do its supply straps. The square is surrounded
-on M1 to M5 by the block's cells and wires, so a sensor placed there cannot
-be wired from outside through those layers, and its connections have to come
-down through M6 and M7. Agree their tracks with
-the block's owner before you plan the sensor, because the block does not
-keep any free today.
+from (234.813, 179.515) to (259.813, 204.515) um in block coordinates, right
+of center between the memories and the upper edge, over ``u_bank3``. Inside it the block has
+no cells and no wires on M1 to M5, and the hand-off abstract leaves it open
+on those layers. The block's own signal wires and supply straps cross the
+keep-out on M6 and M7, except over the access square below, so the sensor is
+wired from above.
+
+The access square is 6 x 6 um in the middle of the keep-out, from (244.313,
+189.015) to (250.313, 195.015) um. The block has no wires there on M6 and M7
+either, supply straps and their vias included, and the abstract leaves it
+open on those layers too. The floorplan check confirms both squares on the
+routed top. You bring the sensor's supply and signals down through the
+square from M8 and above. The size allows for a small sensor: two supply
+connections, each a via array about 1 um wide, and four signal via stacks
+at 1 um pitch, with about 1 um to the block's wires on every side. A larger
+sensor interface needs a larger square, which costs the block horizontal
+tracks on M6 over the keep-out, where M6 is the only horizontal layer that
+crosses it.
 
 Pins
 ----
@@ -454,7 +461,8 @@ input is missing, and fails if a view could not be written.
    * - ``rob_top.gds``
      - the top with the four partitions merged (the memories have no layout)
    * - ``rob_top.lef``
-     - abstract of the block, open on M1 to M5 over the keep-out
+     - abstract of the block, open on M1 to M5 over the keep-out and on M6 and
+       M7 over its access square
    * - ``rob_top_slow.lib``, ``rob_top_typical.lib``, ``rob_top_fast.lib``
      - timing views of the block at SS, TT and FF
    * - ``rob_top.v``, ``rob_channel.v``

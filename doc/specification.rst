@@ -511,14 +511,23 @@ Inside a partition the ``clk_mc`` half lies below the crossing FIFOs and the
 
 Above the partitions a strip of rows holds their capture and dispatch
 registers. The four banks stand in a row above that strip, in facing pairs
-(``u_bank0`` MY, ``u_bank1`` R0, ``u_bank2`` MY, ``u_bank3`` R0) so that each
-pair's pins face a shared logic column with its crossbar and port registers.
-``u_tag_table`` sits near the request ingress. The completion unit lies
-between the banks and the upper edge. The thermal sensor keep-out, 25 x 25 um
-with no cells and no routing on M1 to M5, sits right of center between the
-banks and the upper edge, and the completion bus crosses it on M6 and M7.
-Host and writeback pins take the upper edge (requests and writebacks left of
-the keep-out, completions right of it), ``clk_port`` near the middle of that
+(``u_bank0`` R180, ``u_bank1`` MX, ``u_bank2`` R180, ``u_bank3`` MX) so that
+each pair's pins face a shared logic column with its crossbar and port
+registers. The banks stand upside down because the macro has its read data
+pins in the lowest quarter of its pin edge: turned, the read data leaves at
+the top toward the completion unit and the write data enters below the
+middle, from the crossbar. Upright, the read data ran down the column into
+the strip above ``u_channel2`` first, which overflowed global routing there
+(run r16). ``u_tag_table`` sits near the request ingress. The completion unit
+lies between the banks and the upper edge. The thermal sensor keep-out, 25 x
+25 um with no cells and no routing on M1 to M5, sits right of center between
+the banks and the upper edge, over ``u_bank3``. Over ``u_bank2`` it stood
+where the read data of the four banks meet on their way to the completion
+unit (run r16). The top's wires cross it on M6 and M7, except over a 6 x 6
+um access square in its middle that stays free of the block's wires on M6
+and M7 as well (see the integration notes). Host and writeback pins take the
+upper edge (requests and writebacks left of the middle, completions right of
+the keep-out), ``clk_port`` near the middle of that
 edge, ``ring_in`` at the upper left and ``ring_out`` at the upper right.
 
 Power grid: ASAP7's M1 and M2 rails, M5 and M6 straps in the partition with

@@ -383,6 +383,7 @@ result [expr {$max_layer eq $top_layer && $min_layer in {M1 M2}}] routing_layers
 set top_number [string range $top_layer 1 end]
 set high_wires 0
 set signal_shapes {}
+set upper_shapes {}
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -403,6 +404,9 @@ foreach net [$block getNets] {
     }
     if {$level eq "rob_top" && [info exists number] && $number <= 5} {
       lappend signal_shapes [box_um [$shape getBox]]
+    }
+    if {$level eq "rob_top" && [info exists number] && $number in {6 7}} {
+      lappend upper_shapes [box_um [$shape getBox]]
     }
     unset -nocomplain number
   }
@@ -602,6 +606,53 @@ if {$level eq "rob_channel"} {
   }
   result [expr {$wires == 0}] keepout_signal_wires "$wires signal shapes on M1 to M5 inside"
 
+  # Check the sensor's access square, at least 6 um wide, inside the keep-out and free on M6 and M7
+  set access_size 6.0
+  set access {}
+  foreach layer {M6 M7} {
+    set found {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      lassign [box_um $box] x0 y0 x1 y1
+      if {[[$box getTechLayer] getName] eq $layer && $x1 - $x0 >= $access_size - 1e-3 && $y1 - $y0 >= $access_size - 1e-3 &&
+          $x0 >= $keepout_x0 - 1e-3 && $y0 >= $keepout_y0 - 1e-3 && $x1 <= $keepout_x1 + 1e-3 && $y1 <= $keepout_y1 + 1e-3} {
+        set found [list $x0 $y0 $x1 $y1]
+      }
+    }
+    dict set access $layer $found
+  }
+  set square [dict get $access M6]
+  result [expr {$square ne "" && $square eq [dict get $access M7]}] keepout_access \
+    "routing blockage on M6 [expr {$square eq {} ? {missing} : $square}], on M7 [expr {[dict get $access M7] eq {} ? {missing} : [dict get $access M7]}]"
+  if {$square eq ""} {
+    set square {0 0 0 0}
+  }
+  set wires 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via == "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set names [list [[$box getTechLayer] getName]]
+        }
+        if {[lsearch -regexp $names {^M[67]$}] >= 0 && [overlaps [box_um $box] $square]} {
+          incr wires
+        }
+      }
+    }
+  }
+  foreach box $upper_shapes {
+    if {[overlaps $box $square]} {
+      incr wires
+    }
+  }
+  result [expr {$wires == 0}] keepout_access_wires "$wires signal and supply shapes on M6 and M7 inside the access square"
+
   # Check the partitions, banks and tag table
   check_macros
   set previous ""
@@ -619,7 +670,7 @@ if {$level eq "rob_channel"} {
     result $passed partition_$k $detail
     set previous $x1
   }
-  foreach k {0 1 2 3} orientation {MY R0 MY R0} {
+  foreach k {0 1 2 3} orientation {R180 MX R180 MX} {
     set inst [macro_named *u_bank$k*u_macro*]
     set actual [expr {[llength $inst] == 1 ? [$inst getOrient] : "missing"}]
     result [expr {$actual eq $orientation}] bank_$k "[expr {[llength $inst] == 1 ? [$inst getName] : {u_bank$k}}] $actual, plan $orientation"

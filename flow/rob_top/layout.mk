@@ -85,3 +85,31 @@ layout-top-picture:
 	LAYOUT_DEF=$(TOP_RESULTS)/6_final.def LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_WIDTH=1600 \
 	  LAYOUT_PNG=$(LAYOUT_PICTURES)/rob_top_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(LAYOUT_FLOW_DIR)/picture.tcl
+
+# Congestion map and worst windows of the global route
+# The map gives each gcell's routed use over its free tracks, and the
+# table names the nets that cross the most crowded windows by the units
+# they join.
+TOP_CONGESTION_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+TOP_CONGESTION ?= $(TOP_WORK)/reports/congestion
+.PHONY: layout-top-congestion
+layout-top-congestion:
+	mkdir -p $(dir $(TOP_CONGESTION))
+	LAYOUT_DB=$(TOP_CONGESTION_DB) CONGESTION_MAP=$(TOP_CONGESTION)_map.txt \
+	  CONGESTION_TABLE=$(TOP_CONGESTION)_table.txt CONGESTION_WINDOWS=10 \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/rob_top/congestion.tcl
+	python3 $(LAYOUT_FLOW_DIR)/congestion_map.py $(TOP_CONGESTION)_map.txt $(TOP_CONGESTION)_map.png
+
+# Floorplan picture of the routed top
+# The routed picture is all wire at the top's size, so this one draws the
+# standard cells' density in grey, the partitions, banks and tag table in
+# colour, and the keep-out and its access square as outlines, from a DEF
+# that keeps the routing blockages.
+TOP_FLOORPLAN_PICTURE ?= $(LAYOUT_PICTURES)/rob_top_floorplan.png
+.PHONY: layout-top-floorplan-picture
+layout-top-floorplan-picture:
+	mkdir -p $(LAYOUT_PICTURES) $(TOP_WORK)/reports
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_WORK)/reports/6_final_blockages.def \
+	  $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl
+	python3 $(LAYOUT_FLOW_DIR)/floorplan_picture.py $(TOP_WORK)/reports/6_final_blockages.def \
+	  $(TOP_FLOORPLAN_PICTURE) 800 $(TOP_LEFS)

@@ -124,15 +124,20 @@ set column [snap [expr {2 * $inputs * $pin_area / 0.5 / $bank_height}] 0.054]
 puts "macro plan: $inputs inputs a bank, logic columns $column um wide"
 
 # Place the banks in one row above a strip of rows for the capture and
-# dispatch registers, in facing pairs around their columns. The row keeps
-# a 2.16 um grid so that the M4 pins of a mirrored bank stay on tracks.
+# dispatch registers, in facing pairs around their columns. The banks are
+# turned upside down (R180 and MX), since their read data pins lie in the
+# lowest quarter of the pin edge and the write data pins below the middle:
+# turned, the read data leaves at the top toward the completion unit, and
+# the write data enters low, from the crossbar beside the strip. Upright,
+# the read data ran down through the strip first (run r16). The row keeps a
+# 2.16 um grid so that the M4 pins of a mirrored bank stay on tracks.
 set strip 17.28
 set pair_gap 6.48
 set bank_row [expr {4 * $bank_width + 2 * $column + $pair_gap}]
 set bank_y [snap [expr {$channel_height + $strip}] 2.16]
 set x [snap [expr {($die_width - $bank_row) / 2}] 0.054]
 set bank_x {}
-foreach k {0 1 2 3} orientation {MY R0 MY R0} step [list $column $pair_gap $column 0] {
+foreach k {0 1 2 3} orientation {R180 MX R180 MX} step [list $column $pair_gap $column 0] {
   put_macro [find_macro u_bank$k*u_macro] $x $bank_y $orientation
   lappend bank_x $x
   set x [snap [expr {$x + $bank_width + $step}] 0.054]
@@ -146,11 +151,13 @@ lassign [macro_size $table] table_width table_height
 set table_y [snap [expr {$core_top - $margin - $table_height}] 2.16]
 put_macro $table [snap [expr {$core_left + $margin}] 0.054] $table_y MY
 
-# Keep the thermal sensor's 25 um square over u_bank2, centered between the
-# banks and the upper edge, free of cells and of wires on M1 to M5
+# Keep the thermal sensor's 25 um square over u_bank3, centered between the
+# banks and the upper edge, free of cells and of wires on M1 to M5. Over
+# u_bank2 it stood where the read data of all four banks meet on their way
+# to the completion unit, and global routing overflowed around it (run r16).
 set keepout_size 25.0
 set bank_top [expr {$bank_y + $bank_height}]
-set keepout_x [expr {[lindex $bank_x 2] + ($bank_width - $keepout_size) / 2}]
+set keepout_x [expr {[lindex $bank_x 3] + ($bank_width - $keepout_size) / 2}]
 set keepout_y [expr {($bank_top + $core_top - $keepout_size) / 2}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 create_blockage -region $keepout
@@ -158,6 +165,20 @@ foreach layer {M1 M2 M3 M4 M5} {
   create_obstruction -region $keepout -layer $layer
 }
 puts "macro plan: keep-out at $keepout"
+
+# Keep a square in the middle of the keep-out free on M6 and M7 as well, so
+# that the die can bring the sensor's supply and signal vias down through
+# the block. 6 um holds two supply via arrays and four signal stacks at
+# 1 um pitch. Each micron costs the block a micron of M6, the only
+# horizontal layer over the keep-out.
+set access_size 6.0
+set access_x [expr {$keepout_x + ($keepout_size - $access_size) / 2}]
+set access_y [expr {$keepout_y + ($keepout_size - $access_size) / 2}]
+set access [list $access_x $access_y [expr {$access_x + $access_size}] [expr {$access_y + $access_size}]]
+foreach layer {M6 M7} {
+  create_obstruction -region $access -layer $layer
+}
+puts "macro plan: sensor access on M6 and M7 at $access"
 
 # Cut the rows under the keep-out, and one more row on each side, whose
 # rails the M1 and M2 blockage would otherwise cut off

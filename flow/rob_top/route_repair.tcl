@@ -131,3 +131,13 @@ foreach net $kept {
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Route every net again from the start
+# The incremental update routes the repaired nets around the ones in place,
+# and started from an overflow of 2,581 to 8,926 tracks ahead of its own
+# passes (runs r14 and r16), while a full route of the same netlist met
+# 68 (r16). Its overflow still fell after 30 rounds, so this route may take
+# 100. The detailed router takes the guides of this route.
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
