@@ -408,3 +408,59 @@ misses hold by up to 222.3 ps at SS on the ``mcK_*`` inputs, which stays
 open in ``signoff/pending``. P5 was not judged on its own, since the hold
 report's classes do not single out the ring hops. P15's leaf order took the top's scan-hop buffers from 7,333 to
 3,667.
+
+Floorplan change of run r16
+---------------------------
+
+Run r16 turned the banks upside down, moved the keep-out from ``u_bank2`` to
+``u_bank3`` and opened a 6 x 6 um access square in it on M6 and M7. A
+reviewer who had no part in the change checked it against the requirements
+and the routed top of r16. The bank pins stay on the M4 tracks, the M5
+macro grid still reaches the banks' supply pins (427 to 488 vias a net),
+the 279 completion pins fit right of the keep-out at 0.30 um, and the
+square holds two supply arrays and four signal stacks with 1 um of margin.
+The requirements' floorplan text holds. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The banks' clock pins now lie at their lower edge. The plan taps each
+       bank's clock 60 ps ahead of the registers that drive it, and the tree
+       meets that at the clock tree stage, but the routed top of r16 reads a
+       lead of 48.7 to 75.0 ps at SS and 24.1 to 45.9 ps at FF (r13: 60.0
+       to 61.8 and 36.6 to 36.8 for ``u_bank0`` and ``u_bank1``), so the
+       banks' 50 ps input hold rests on hold buffers.
+     - medium
+     - Not changed in r16. The hold buffers stay within their share of the
+       top's cell area, which the own check measures; the lead is measured
+       on the routed top, not at the tree stage.
+     - own check ``hold_buffers``; sign-off hold at FF
+   * - F2
+     - The integration notes gave the completion pins at x 207.98 to
+       345.74, the place they had beside the old keep-out.
+     - medium
+     - The table gives x 261.47 to 345.85 from r16.
+     - ``doc/integration.rst``
+   * - F3
+     - The integration notes said that every VDD strap runs from the lower
+       edge to y 211.96 um. The access square cuts the strap at x 248.128 um
+       into two pins, and two M6 straps stop short of the keep-out.
+     - low
+     - The notes give the split and the gaps.
+     - ``doc/integration.rst``
+   * - F4
+     - The bank row's 2.16 um grid puts the pins of a turned bank half a
+       track off. The placement moves the banks up by 0.024 um to put them
+       on track, while ``macros.tcl`` takes the banks' top from the
+       unmoved row (172.08 against 172.104 um).
+     - low
+     - The comment says so. The keep-out stands 7.4 um above the banks, so
+       the 0.024 um does not matter there.
+     - floorplan check ``keepout_place``

@@ -65,7 +65,8 @@ Pins
 
 Signal pins are 0.024 x 0.084 um on M5 at the upper and lower edges and
 0.084 x 0.024 um on M4 at the side edges. Positions are in um from the lower
-left corner (run r07).
+left corner (run r07, and r16 for ``host_cpl_*``, which moved with the
+keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,7 @@ left corner (run r07).
    * - ``host_cpl_*``
      - upper
      - M5
-     - x 207.98 to 345.74, right of the keep-out
+     - x 261.47 to 345.85, right of the keep-out
    * - ``mc0_*``, ``clk_mc0``
      - lower
      - M5
@@ -147,9 +148,15 @@ Power
 The block has its VDD and VSS pins on M7 only, as 32 straps of each, 0.544 um
 wide, from the lower edge up to y = 211.96 um, at a pitch of 10.88 um. The
 left edges of the VSS straps start at x = 3.328 um and those of the VDD
-straps at x = 8.768 um. Inside the block, the M7 straps join the M5 and M6
-straps, the M1 and M2 rails, the partitions' M6 supply pins and the
-memories' M4 supply pins.
+straps at x = 8.768 um. The VDD strap at x = 248.128 um is cut by the
+sensor's access square into two pins, from the lower edge to y = 188.943 um
+and from y = 195.087 um to 211.959 um, so a die strap that crosses it
+between those heights finds no pin. Under the M7 straps the block's M6
+straps stop short of the keep-out too: the VDD strap at y = 190.272 um has a
+gap from x = 237.792 to 259.008 um and the VSS strap at y = 193.472 um one
+from x = 243.232 to 253.568 um (run r16). Inside the block, the M7 straps
+join the M5 and M6 straps, the M1 and M2 rails, the partitions' M6 supply
+pins and the memories' M4 supply pins.
 
 Connect every strap of both nets to the die's grid, with M8 straps crossing
 them and vias at each crossing. The block's own M6 to M7 vias use a cut

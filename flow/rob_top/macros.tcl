@@ -130,7 +130,8 @@ puts "macro plan: $inputs inputs a bank, logic columns $column um wide"
 # turned, the read data leaves at the top toward the completion unit, and
 # the write data enters low, from the crossbar beside the strip. Upright,
 # the read data ran down through the strip first (run r16). The row keeps a
-# 2.16 um grid so that the M4 pins of a mirrored bank stay on tracks.
+# 2.16 um grid, and the placement moves the turned banks up by 0.024 um so
+# that their M4 pins land on tracks.
 set strip 17.28
 set pair_gap 6.48
 set bank_row [expr {4 * $bank_width + 2 * $column + $pair_gap}]
