@@ -129,13 +129,14 @@ puts "macro plan: $inputs inputs a bank, logic columns $column um wide"
 # lowest quarter of the pin edge and the write data pins below the middle:
 # turned, the read data leaves at the top toward the completion unit, and
 # the write data enters low, from the crossbar beside the strip. Upright,
-# the read data ran down through the strip first (run r16). The row keeps a
-# 2.16 um grid, and the placement moves the turned banks up by 0.024 um so
-# that their M4 pins land on tracks.
+# the read data ran down through the strip first (run r16). The row stands
+# 1.08 um above the 2.16 um grid, where the turned banks' M4 pins land on
+# tracks and the banks on the rows' grid. On the grid itself the placement
+# moved them up by 0.024 um onto the tracks and off the rows' grid (run r17).
 set strip 17.28
 set pair_gap 6.48
 set bank_row [expr {4 * $bank_width + 2 * $column + $pair_gap}]
-set bank_y [snap [expr {$channel_height + $strip}] 2.16]
+set bank_y [expr {[snap [expr {$channel_height + $strip}] 2.16] + 1.08}]
 set x [snap [expr {($die_width - $bank_row) / 2}] 0.054]
 set bank_x {}
 foreach k {0 1 2 3} orientation {R180 MX R180 MX} step [list $column $pair_gap $column 0] {

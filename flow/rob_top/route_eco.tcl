@@ -321,15 +321,16 @@ if {$worst < $hold_margin} {
 # into the fold has room: 117.1 ps of setup at SS here. So each input port
 # that misses hold gets delay buffers behind its port buffer, before the
 # loads that miss, one at a time until they meet twice the flow's own hold
-# margin without the ports' extra (twice HOLD_SLACK_MARGIN less the
-# difference to TOP_PORT_HOLD, as the session counts it), while every such
-# load keeps the pad floor of setup slack; a buffer that takes a load under
-# the floor is taken out again. On the routed database of run r12 a buffer gained
+# margin and 15 ps without the ports' extra (twice HOLD_SLACK_MARGIN less
+# the difference to TOP_PORT_HOLD, as the session counts it, and 15 ps),
+# while every such load keeps the pad floor of setup slack; a buffer that
+# takes a load under the floor is taken out again. On the routed database
+# of run r12 a buffer gained
 # about 13 ps of hold at FF and cost about 30 ps of setup at SS, and flat
 # timing read about 27 ps more hold on these paths than this session. In
-# run r16 the sign-off read +2.5 ps in shift mode at FF on these paths with
-# a target of the margin alone, so the target is twice the margin.
-# Slacks are those of every scene of both modes.
+# run r17 it read 10 ps less: -7.3 ps in shift mode at FF from wb_line[24],
+# whose loads this session read above a target of twice the margin, so the
+# target is 15 ps above that. Slacks are those of every scene of both modes.
 proc eco_pin_slack {pin kind} {
   set slack [get_property $pin slack_$kind]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
@@ -353,7 +354,7 @@ proc eco_port_loads {bterm} {
 }
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_floor 15.0
-set pad_target [expr {3 * $::env(HOLD_SLACK_MARGIN) - $::env(TOP_PORT_HOLD)}]
+set pad_target [expr {3 * $::env(HOLD_SLACK_MARGIN) - $::env(TOP_PORT_HOLD) + 15}]
 set pad_most 6
 set padded {}
 set before [eco_masters]
