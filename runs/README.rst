@@ -298,3 +298,39 @@ corner.
      - 8,926 before rerouting, closed
      - 0 judged, 0 router violations
      - 12,364 (77,047 cells)
+   * - r16 variants
+     - rob_top, 18 floorplans to global route in folders of their own (``runs/r16_congestion.rst``)
+     - global route
+     - not routed
+     - not routed
+     - not routed
+     - 3 to 438 after the repair (first route 13 to 415); one failed (2,588)
+     - not routed
+     - not recorded
+   * - r16
+     - rob_top, banks turned, keep-out over ``u_bank3``, access square, full route after the repair (``dc5dca6``, 8 threads)
+     - GDS; sign-off ``--only slack,electrical``: electrical open on the tool item alone
+     - +46.1
+     - 0
+     - +2.5 (FF, shift)
+     - 3 on 3 gcell edges before detailed routing
+     - 0 router violations
+     - not recorded
+   * - r16b
+     - rob_top, r16 with the pads at twice the hold margin (``90380bd``, from global route on, 4 threads)
+     - GDS; sign-off ``--only slack,electrical``; the same without the swaps after fill: setup +21.4, hold +8.9
+     - +46.1
+     - 0
+     - +2.5 (FF, shift)
+     - 3 on 3 gcell edges
+     - 0 router violations
+     - not recorded
+   * - r17
+     - both levels, ``make signoff`` from a clean clone at ``90380bd`` (release 1.1)
+     - GDS at both levels; partition SIGNOFF PASS; top SIGNOFF FAIL on ``record`` alone (figures moved), parasitics and electrical open (tool); own checks: 4 missed
+     - +120.9; +46.1
+     - 0
+     - +6.2 (partition, FF); +2.5 (top, FF); flat shift -7.3 (FF)
+     - 3 on 3 gcell edges
+     - 0 judged, 0 router violations
+     - 11,969 (72,757 cells)
