@@ -334,3 +334,12 @@ corner.
      - 3 on 3 gcell edges
      - 0 judged, 0 router violations
      - 11,969 (72,757 cells)
+   * - r18
+     - rob_top, banks on the rows' grid, pads 15 ps further (``7aa2888``, the r17 clone, ``make signoff-top`` with ``--record`` and ``make signoff-own``)
+     - GDS; top SIGNOFF OPEN (26 passed; parasitics and electrical open under their tool rows); own checks: flat shift hold at FF missed
+     - +21.4
+     - 0
+     - +13.9 (top, FF); flat shift -17.7 (FF, ``u_dispatch`` into ``u_channel1``)
+     - 4 on 4 gcell edges
+     - 0 judged, 0 router violations
+     - 12,290 (76,502 cells)

@@ -301,3 +301,25 @@ insertion and 70.2 ps of skew.
 Commit ``7aa2888`` puts the bank row 1.08 um above the 2.16 um grid, where
 the banks sit on the rows' grid with their pins on tracks, and raises the
 pads' target by 15 ps, for run r18.
+
+r18: the banks on the rows' grid, pads 15 ps further
+----------------------------------------------------
+
+In the same clone at ``7aa2888``: ``make signoff-top SIGNOFF_FLAGS=--record``
+and ``make signoff-own``. The bank row moved up 1.08 um, so the placement
+and everything after it changed. Lines::
+
+    [INFO GRT-9038] Overflow: 4 tracks on 4 gcell edges, 1 edges short of tracks.
+    SIGNOFF OPEN rob_top (not signed off): 26 passed; open: parasitics, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    own: FAIL flat_hold_ff_scan  -17.7 ps (limit 0) in shift mode, u_dispatch.g_output[1].operand_q[76]$_DFF_P_/QN to u_channel1/u_ingress.command_data[76]$_DFF_P_/D
+    own: PASS flat_hold_tt_scan  +12.4 ps (limit 0) in shift mode, u_dispatch.g_output[1].operand_q[76]$_DFF_P_/QN to u_channel1/u_ingress.command_data[76]$_DFF_P_/D
+    own: PASS hold_buffers_top  8.72% of cell area (limit 10%), 13117 buffers of 1071.9 um2
+
+The floorplan check passed (the banks on the rows' grid), and the ``wb_line``
+paths pass in flat timing. Sign-off: setup +21.4 ps at SS, hold +45.9,
++32.3, +13.9 ps at SS, TT and FF, cell area 12,290 um2, the record renewed.
+The pads went on more ports (27 cells), but in the new placement
+``wb_line[24]`` and ``wb_line[25]`` took none, since a buffer would have
+left their loads under the 15 ps setup floor. The flat miss moved to a
+top-to-partition path in shift mode, the class named in the README's known
+weaknesses; it was not worked on in this run.

@@ -16,16 +16,16 @@ rob_channel,timed_endpoints,34176
 rob_channel,wire_length_um,170212
 rob_top,bench_head_latency_cycles,6
 rob_top,bench_port_cycles_per_line,2
-rob_top,cell_area_um2,12364.3
+rob_top,cell_area_um2,12290
 rob_top,core_area_um2,35899
 rob_top,die_area_um2,74555.5
 rob_top,excepted_endpoints,132
 rob_top,exceptions,16
-rob_top,hold_slack_ns,0.018531
+rob_top,hold_slack_ns,0.01391
 rob_top,max_delays_ns,10.941
 rob_top,period_ns,0.941
-rob_top,power_mw,83.6886
-rob_top,setup_slack_ns,0.006219
+rob_top,power_mw,83.2929
+rob_top,setup_slack_ns,0.021406
 rob_top,synth_cells,55562
 rob_top,timed_endpoints,79664
-rob_top,wire_length_um,964835
+rob_top,wire_length_um,900531
