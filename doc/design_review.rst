@@ -413,8 +413,8 @@ Floorplan change of run r16
 ---------------------------
 
 Run r16 turned the banks upside down, moved the keep-out from ``u_bank2`` to
-``u_bank3`` and opened a 6 x 6 um access square in it on M6 and M7. A
-reviewer who had no part in the change checked it against the requirements
+``u_bank3`` and opened a 6 x 6 um access square in it on M6 and M7. The
+change was reviewed, apart from its design, against the requirements
 and the routed top of r16. The bank pins stay on the M4 tracks, the M5
 macro grid still reaches the banks' supply pins (427 to 488 vias a net),
 the 279 completion pins fit right of the keep-out at 0.30 um, and the
