@@ -579,7 +579,12 @@ Resets in traffic
        to channel ``K`` that are not yet acknowledged are dropped, counted in
        WB_DROPPED, and release their tracker entries. The other channels, and
        requests to channel ``K`` whose data had all reached the top, are not
-       affected. The internal tags of failed requests are reused only after
+       affected. An atomic's old value is returned only after the controller
+       has acknowledged the atomic's write, so an atomic whose write is not
+       yet acknowledged when the reset takes effect fails. An atomic that
+       fails by a channel reset may still have written its result, because
+       its acknowledge, or the old value that follows it, can be lost with
+       the reset. The internal tags of failed requests are reused only after
        the channel reports that its return path is empty.
    * - ``rst_ring_n`` alone
      - The ring registers return to their reset values; packets on the ring

@@ -279,10 +279,11 @@ and so does every command behind it.
 
 Read beats are steered by identifier: line reads go to the return FIFO with
 their tag and beat index, and atomic reads to their slot. The atomic unit
-then issues its masked write (ahead of queued commands) and puts the old
-value into the return FIFO in a cycle without a read beat. Acknowledges of
-writebacks go to the acknowledge FIFO, those of atomic writes free their
-slot.
+then issues its masked write (ahead of queued commands). Acknowledges of
+writebacks go to the acknowledge FIFO. The acknowledge of an atomic write
+releases the slot's old value, which is put into the return FIFO in a cycle
+without a read beat, and the slot is freed after that. An old value thus
+never leaves the partition before its write is acknowledged.
 
 The return path has no ready. It takes a beat at a ``clk_mc`` edge ``M``,
 writes it into the return FIFO at the next ``clk_mc`` edge, and the top

@@ -131,6 +131,7 @@ module rob_atomic_unit (
     logic capture_here;
     logic result_here;
     logic answer_here;
+    logic ack_here;
     logic word_in_last_beat;
     logic write_ready;
 
@@ -138,6 +139,7 @@ module rob_atomic_unit (
     assign capture_here  = capture && (beat_slot == 2'(s));
     assign result_here   = alu_valid && (alu_slot == 2'(s));
     assign answer_here   = beat_valid && beat_last && (beat_slot == 2'(s));
+    assign ack_here      = ack_valid && (ack_slot == 2'(s));
 
     // Request the write after the read's last beat
     // A word found in an earlier beat waits for the last one, because the
@@ -163,7 +165,10 @@ module rob_atomic_unit (
         write_request[s]      <= 1'b0;
         return_pending[s]     <= 1'b0;
       end else begin
-        if (result_here) begin
+        // Offer the old value only once the write is acknowledged
+        // A channel reset clears the slot before then, so an atomic whose
+        // write can still be lost fails at the top instead of completing.
+        if (ack_here) begin
           return_pending[s] <= !discard;
         end else if (discard || (return_taken && return_slot == 2'(s))) begin
           return_pending[s] <= 1'b0;
@@ -179,7 +184,7 @@ module rob_atomic_unit (
         if (port_reset && slot_write_issued[s] && !slot_acked[s]) begin
           write_before_reset[s] <= 1'b1;
         end
-        if (ack_valid && ack_slot == 2'(s)) begin
+        if (ack_here) begin
           assert (!checks || slot_write_issued[s]);
           slot_acked[s] <= 1'b1;
         end
