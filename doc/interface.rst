@@ -170,13 +170,16 @@ Host requests
      - the swap value if ``old`` equals the compare value, else ``old``
    * - 0xB to 0xF
      - reserved
-     - unchanged; completed at once with ``host_cpl_error`` set
+     - unchanged; completed without a channel access, in stream order, with
+       ``host_cpl_error`` set
 
 A compare-and-swap takes two transfers with opcode CAS. The first carries the
 compare value in ``host_req_operand``, the second the swap value. The second
 must be the next request transfer after the first and must carry the same tag,
 stream and address; the block takes the address, tag and stream of the
-second. The first transfer of a pair takes no internal tag.
+second. The first transfer of a pair takes no internal tag. The pair is
+accepted at its second transfer, and the writeback rule of "Ordering" counts
+from that transfer.
 
 A request is accepted when it transfers. Two input registers take
 transfers that cannot move on at once, so ``host_req_ready`` comes from a
@@ -188,6 +191,16 @@ taken. They also fill while the request stage is held (an atomic waiting for
 a writeback to its line, see "Ordering"); up to five requests accepted after
 the held atomic then wait inside the block. A request waiting for a tag keeps
 its place in its stream's order.
+
+The request stage is also held while its request waits for room in its
+channel's command queue. A controller that takes no commands therefore stops
+requests to every channel. With ``mcK_cmd_ready`` held low, 21 READs to
+channel ``K`` are accepted (fewer when atomics are among them), and then no
+request to any channel is accepted for as long as ``K`` takes no command.
+Only one atomic at a time passes from the input registers to its channel's
+command queue, which takes at least three cycles. When atomics follow one another
+closely, ``host_req_ready`` therefore falls for one to three cycles after
+most of them.
 
 Host completions
 ----------------
@@ -230,7 +243,8 @@ Host completions
 
 Each accepted request gets exactly one completion. Within one stream,
 completions leave in the order in which their requests were accepted. The
-order between streams is free. While ``host_cpl_valid`` is high and
+order between streams is free. No beat of another completion comes between
+the two beats of a READ. While ``host_cpl_valid`` is high and
 ``host_cpl_ready`` is low, every completion output holds its value.
 
 .. list-table:: Completion beats
@@ -363,6 +377,9 @@ where ``line`` is ``host_req_addr[45:6]`` or ``wb_line``.
      - 8
      - in
      - the write command's identifier
+
+A command or write-data beat, once offered, keeps its value until it
+transfers, also through a port reset.
 
 The block expects the following of each controller:
 
@@ -509,7 +526,10 @@ A packet must be preceded by at least one idle cycle.
      - DROPPED
      - read
      - 0x00
-     - controller answers (read beats and acknowledges) that arrive in the drain after a port reset, modulo 256
+     - answers discarded in the drain after a port reset, modulo 256: every
+       read beat and writeback acknowledge that arrives in the drain, and the
+       acknowledge of an atomic write issued before the port reset ended, but
+       not of one issued later in the drain
    * - 0x03
      - ATOMICS
      - read
@@ -550,6 +570,9 @@ one line or resource.
    * - atomic to a line with a tracked writeback
      - The request port is held (``host_req_ready`` low) until every matching
        writeback has been acknowledged; the atomic then sees them all.
+       The atomic is matched against the tracker when it reaches the request
+       stage, so writebacks to its line accepted after it but before that
+       hold it too.
 
 Resets in traffic
 -----------------
@@ -562,12 +585,19 @@ Resets in traffic
    * - ``rst_port_n`` alone
      - Every request, completion and writeback inside the block is discarded
        and none of them completes. The internal tags and tracker entries are
-       all free afterwards. Writes that a controller had already been given
-       finish, with all four beats; reads and acknowledges that controllers
-       return for commands issued before the reset are discarded (counted in
-       DROPPED). Each channel issues no new command until every command it
-       issued before the reset has been answered. An atomic that a channel had
-       already started still writes its result; only its completion is lost.
+       all free afterwards. Commands that a channel had already issued,
+       including up to two that still wait for ``mcK_cmd_ready``, are still
+       given to the controller, even long after the reset, and are drained
+       like those taken before it. Their writes finish with all four beats,
+       and the reads and acknowledges that controllers return for them are
+       discarded (counted in DROPPED). Each channel issues no new command until
+       every command it issued before the reset has been answered. An atomic
+       has already started once it holds a slot in its channel's atomic
+       unit, which it takes when the channel issues its read. It then still
+       writes its result, but its completion is lost.
+       A writeback or compare-and-swap pair that the reset cut must be sent
+       again from its first transfer, because the block takes the next beat
+       as the first beat of a writeback.
    * - ``rst_mcK_n`` alone
      - Every request to channel ``K`` that is outstanding when the reset
        takes effect, or that is accepted while ``rst_mcK_n`` is low,
@@ -577,7 +607,12 @@ Resets in traffic
        accepted up to 12 ``clk_port`` cycles after ``rst_mcK_n`` rises may
        fail too, and later ones are not affected. Writebacks
        to channel ``K`` that are not yet acknowledged are dropped, counted in
-       WB_DROPPED, and release their tracker entries. The other channels, and
+       WB_DROPPED, and release their tracker entries. A writeback counts as
+       acknowledged once its acknowledge has reached the top, so one whose
+       acknowledge is still crossing when the reset takes effect is counted as
+       dropped although the controller wrote it. Writebacks to ``K`` accepted
+       while ``rst_mcK_n`` is low are dropped and counted too, and those
+       accepted up to 12 ``clk_port`` cycles after it rises may be. The other channels, and
        requests to channel ``K`` whose data had all reached the top, are not
        affected. An atomic's old value is returned only after the controller
        has acknowledged the atomic's write, so an atomic whose write is not

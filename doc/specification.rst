@@ -266,9 +266,108 @@ The channel partition
 The partition's ``clk_port`` half registers every signal from the top and
 pushes commands and write beats into their crossing FIFOs. It returns one
 credit to the top for each entry freed in each of these FIFOs, and
-``CROSSING_DEPTH`` credits of each kind after each of its resets, starting
-eight cycles after the reset ends. The top sends a command or a beat only
-with a credit in hand.
+``CROSSING_DEPTH`` credits of each kind after each of its resets, one per
+cycle. They start eight cycles after the partition's synchronized reset
+ends, so the first credit is high from the eleventh ``clk_port`` edge after
+the reset pin rises, or the twelfth if the synchronizer misses the first
+edge. The top sends a command or a beat only with a credit in hand.
+
+Every port toward the top is on ``clk_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Fields
+   * - ``top_cmd_valid``
+     - 1
+     - in
+     - a command, sent only with a command credit
+   * - ``top_cmd_kind``
+     - 2
+     - in
+     - 0 read, 1 writeback, 2 atomic
+   * - ``top_cmd_line``
+     - 40
+     - in
+     - line address
+   * - ``top_cmd_tag``
+     - 7
+     - in
+     - internal tag of a read or an atomic, or the tracker entry of a
+       writeback in bits 3:0 with bits 6:4 zero
+   * - ``top_cmd_op``
+     - 4
+     - in
+     - atomic opcode (0x1 to 0xA, as on the host port)
+   * - ``top_cmd_word``
+     - 3
+     - in
+     - 64-bit word of an atomic within its line
+   * - ``top_cmd_operand``
+     - 128
+     - in
+     - atomic operand in bits 63:0 and again in 127:64, or for a
+       compare-and-swap the compare value in bits 63:0 and the swap value in
+       127:64
+   * - ``top_cmd_credit``
+     - 1
+     - out
+     - one command credit in each cycle in which it is high
+   * - ``top_wdata_valid``
+     - 1
+     - in
+     - a writeback beat, sent only with a write-data credit
+   * - ``top_wdata_data``
+     - 128
+     - in
+     - beat data, the four beats of each writeback in line order
+   * - ``top_wdata_credit``
+     - 1
+     - out
+     - one write-data credit in each cycle in which it is high
+   * - ``top_ret_valid``
+     - 1
+     - out
+     - a return beat, taken by the top without a ready
+   * - ``top_ret_tag``
+     - 7
+     - out
+     - internal tag of the read or atomic
+   * - ``top_ret_beat``
+     - 2
+     - out
+     - beat index in the line, 0 for an atomic
+   * - ``top_ret_last``
+     - 1
+     - out
+     - last beat of a line, and set on an atomic's single beat
+   * - ``top_ret_data``
+     - 128
+     - out
+     - line data, or an atomic's old value in bits 63:0 with bits 127:64 zero
+   * - ``top_wack_valid``
+     - 1
+     - out
+     - a writeback's write is acknowledged
+   * - ``top_wack_entry``
+     - 4
+     - out
+     - tracker entry of that writeback
+   * - ``top_ret_idle``
+     - 1
+     - out
+     - high in every cycle in which ``top_ret_valid`` is low, which means that
+       no beat waits on the ``clk_port`` side of the return path, and low
+       during the partition's ``clk_port`` reset
+
+A read and an atomic each take one command. A writeback's command enters the
+top's command queue together with its fourth beat, but commands and beats
+travel on credits of their own, so the command can reach the partition
+before its beats. The partition issues it once the four beats are in its
+write buffer.
 
 The ``clk_mc`` half takes commands in queue order. A read is issued when the
 controller is ready. A writeback's four beats are first moved into a write
@@ -392,11 +491,14 @@ are read have no reset.
        partition
      - Clears the whole top and each partition's ``clk_port`` half, and the
        command, write-data, return and acknowledge FIFOs. Each partition's
-       ``clk_mc`` half drops its queued commands, finishes a write burst it
-       has issued and enters drain: it issues nothing until every read, write
+       ``clk_mc`` half drops the commands that it has not issued, keeps up to
+       two issued commands (command register and skid register) offered until
+       the controller takes them, finishes the write burst of every issued
+       write and enters drain: it issues nothing until every read, write
        and atomic issued before the reset has been answered, and discards those
        answers. An atomic that holds a slot finishes its read-modify-write,
-       and its old value is discarded.
+       and its old value is discarded. Which answers DROPPED counts is given
+       on the interface page.
    * - ``rst_mcK_n``
      - ``clk_mc`` and ``clk_port`` in partition ``K``; ``clk_port`` at the top
      - Clears partition ``K`` entirely, including its FIFOs. At the top it
