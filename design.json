@@ -115,7 +115,8 @@
       "+test=reset_channel +seed=8",
       "+test=reset_min +seed=9",
       "+test=parity +seed=10",
-      "+test=protocol +seed=11"
+      "+test=protocol +seed=11",
+      "+test=read_starve +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

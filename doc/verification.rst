@@ -10,6 +10,49 @@ them for the bench, coverage and mutant checks at both levels. At the
 partition's level the same runs judge ``u_channel0``. A few properties that
 no run can show are proved with SymbiYosys in ``formal/``.
 
+Runs
+----
+
+You run one of them in the simulator with ``make sim SIM_TEST=name
+SIM_SEED=n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives
+   * - ``test=workload``
+     - the throughput figure over 10,000 reads after 1,000 of warm-up, the head-latency figure over isolated reads with and without idle cycles between their read beats, then mixed traffic with writebacks and parked reads
+   * - ``test=hazards``
+     - acknowledges swept across a read's search, four acknowledges in one cycle, two writebacks to one line, a full tracker and reads parked on every tag
+   * - ``test=atomics``
+     - every opcode with edge values, atomics right after a writeback to their line, several atomics to one word and full atomic slots
+   * - ``test=order``
+     - completion order within a stream, appends in the cycle of a pop and head reads in each bank slot phase
+   * - ``test=backpressure``
+     - random backpressure on every interface, with all 128 tags in use
+   * - ``test=ring``
+     - every register of every node, the counters, and a ring reset in the middle of a packet
+   * - ``test=reset_port``
+     - port resets in traffic, stale answers in the drain, and write bursts and atomic acknowledges across a port reset
+   * - ``test=reset_channel``
+     - channel resets with every tag in use, across a return crossing, with woken reads and in traffic
+   * - ``test=reset_min``
+     - every reset at its minimum length, shift mode, and resets swept across each crossing
+   * - ``test=parity``
+     - return buffers filled by even tags at full rate
+   * - ``test=protocol``
+     - the cases of the protocol models on channel 0, and then those of ``test=atomic_reset``
+   * - ``test=read_starve``
+     - reads of a line that is written back every 14 cycles, waiting behind older writebacks, parked, in the cycle of a writeback and behind a held atomic, each of which must complete within a bound of the last acknowledge that it has to see
+   * - ``test=atomic_reset``
+     - atomics whose write data is held back, or whose write is taken but not acknowledged, when their channel is reset, which must complete with an error (not a run of its own)
+
+The reference model also fails an atomic that completed without error if its
+write had not reached memory, or had not been acknowledged, when a reset of
+its channel took effect.
+
 Mutant check
 ------------
 

@@ -31,6 +31,7 @@ package rob_mc_pkg;
     bit         reset_started = 0;
     bit         reset_finish = 0;
     wb_rec      writeback = null;
+    atomic_exec execution = null;
   endclass
 
   class mc_controller;
@@ -52,6 +53,7 @@ package rob_mc_pkg;
     bit         hold_odd_tags = 0;
     bit         oldest_first = 0;
     bit         cmd_stall = 0;
+    bit         hold_wdata = 0;
     int         wdata_stall_after = -1;
 
     // state
@@ -310,6 +312,8 @@ package rob_mc_pkg;
         writes_done++;
         if (c.kind == CMD_ATOMIC_WRITE && !c.pre_reset && !c.reset_finish)
           atomic_acked++;
+        if (c.kind == CMD_ATOMIC_WRITE)
+          model.atomic_write_acked(c.execution);
         if (c.writeback != null)
           model.writeback_acked(c.writeback, now);
       end
@@ -401,7 +405,7 @@ package rob_mc_pkg;
         old_value = r.snapshot[64*word +: 64];
         new_value = c.data[64*word +: 64];
         updated[64*word +: 64] = new_value;
-        model.atomic_written(channel, c.line, word, old_value, new_value, r.version, updated, now);
+        c.execution = model.atomic_written(channel, c.line, word, old_value, new_value, r.version, updated, now);
         word_writes[{c.line, 3'(word)}]++;
         slot_read[c.id[1:0]] = null;
         atomic_writes++;
@@ -451,7 +455,7 @@ package rob_mc_pkg;
           break;
         end
       cmd_ready = !cmd_stall && ($urandom_range(99, 0) < cmd_ready_pct);
-      wdata_ready = $urandom_range(99, 0) < wdata_ready_pct;
+      wdata_ready = !hold_wdata && ($urandom_range(99, 0) < wdata_ready_pct);
       if (wdata_stall_after >= 0 && write_wait.size() > 0 && write_wait[0].beats >= wdata_stall_after)
         wdata_ready = 0;
     endfunction

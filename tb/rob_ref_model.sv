@@ -202,7 +202,10 @@ package rob_ref_pkg;
     bit [63:0]  old_value;
     int         low_version;
     bit         claimed;
-    bit         write_optional;
+    bit         reset_seen;
+    bit         settled;
+    longint     finish_edge = -1;
+    line_data_t data;
 
     function string describe();
       return $sformatf("request %0d (%s line %h word %0d tag %h stream %0d channel %0d accepted at edge %0d)",
@@ -238,6 +241,8 @@ package rob_ref_pkg;
     int        version_before;
     int        channel;
     bit        claimed;
+    bit        acked;
+    bit        settled;
   endclass
 
   class rob_model;
@@ -343,8 +348,6 @@ package rob_ref_pkg;
         r.err_mode = ERR_MUST;
       else
         r.err_mode = window_mode(r.channel, port_edge);
-      if (r.err_mode != ERR_NEVER)
-        r.write_optional = 1;
       r.wb_conflict = line_has_open_wb(r.line, port_edge);
       if (r.wb_conflict && opcode == OP_READ)
         parked_reads++;
@@ -522,7 +525,8 @@ package rob_ref_pkg;
         end
         if (!last)
           bench_fail($sformatf("second beat of %s has last clear", r.describe()));
-        check_read_data(r, {data, r.beat0});
+        r.data = {data, r.beat0};
+        check_read_data(r, r.data);
         completed_reads++;
         if (r.group == 1)
           group_done_edges.push_back(port_edge);
@@ -538,6 +542,8 @@ package rob_ref_pkg;
       r.done = 1;
       completed_atomics++;
       finish_request(r, port_edge);
+      if (r.reset_seen)
+        settle_atomic(r);
     endfunction
 
     // Give an answered read of its line to a read that returns data
@@ -577,6 +583,7 @@ package rob_ref_pkg;
     endfunction
 
     function void finish_request(request_rec r, longint port_edge);
+      r.finish_edge = port_edge;
       void'(streams[r.stream].pop_front());
       outstanding--;
       if (finish_edge != port_edge) begin
@@ -675,9 +682,9 @@ package rob_ref_pkg;
       return hist(line).versions[$];
     endfunction
 
-    function void atomic_written(int channel, line_t line, int word, bit [63:0] old_value,
-                                 bit [63:0] new_value, int version_before, line_data_t new_line,
-                                 longint time_ps);
+    function atomic_exec atomic_written(int channel, line_t line, int word, bit [63:0] old_value,
+                                        bit [63:0] new_value, int version_before, line_data_t new_line,
+                                        longint time_ps);
       line_hist h;
       line_data_t expected;
       word_key_t key;
@@ -689,7 +696,7 @@ package rob_ref_pkg;
       expected[64*word +: 64] = new_value;
       if (new_line != expected) begin
         bench_fail($sformatf("channel %0d atomic write to line %h word %0d changed other bytes", channel, line, word));
-        return;
+        return null;
       end
       possible = 0;
       if (atomics_by_word.exists(key)) begin
@@ -705,7 +712,7 @@ package rob_ref_pkg;
       if (!possible) begin
         bench_fail($sformatf("channel %0d wrote %h over %h at line %h word %0d, which no accepted atomic computes",
                              channel, new_value, old_value, line, word));
-        return;
+        return null;
       end
       e = new;
       e.line = line;
@@ -717,6 +724,47 @@ package rob_ref_pkg;
       executions[key].push_back(e);
       h.versions.push_back(new_line);
       h.version_ps.push_back(time_ps);
+      return e;
+    endfunction
+
+    function void atomic_write_acked(atomic_exec e);
+      if (e != null)
+        e.acked = 1;
+    endfunction
+
+    // Bind an atomic that completed without error to the acknowledged write
+    // of its result. Once its channel is reset, no acknowledge can follow, so
+    // a write that is missing or unacknowledged then is lost to the host.
+    function void settle_atomic(request_rec r);
+      word_key_t  key;
+      atomic_exec unacked;
+      atomic_exec done_here[$];
+      key = {r.line, 3'(r.word)};
+      unacked = null;
+      if (r.settled)
+        return;
+      if (executions.exists(key))
+        done_here = executions[key];
+      foreach (done_here[j]) begin
+        atomic_exec e;
+        e = done_here[j];
+        if (e.settled || e.old_value != r.old_value ||
+            atomic_result(r.opcode, e.old_value, r.operand, r.swap) != e.new_value)
+          continue;
+        if (!e.acked) begin
+          unacked = e;
+          continue;
+        end
+        e.settled = 1;
+        r.settled = 1;
+        return;
+      end
+      if (unacked != null)
+        bench_fail($sformatf("%s completed without error at edge %0d, but channel %0d had not acknowledged the write of its result when a reset of the channel took effect",
+                             r.describe(), r.finish_edge, r.channel));
+      else
+        bench_fail($sformatf("%s completed without error at edge %0d with old value %h, but its result had not reached memory when a reset of the channel took effect",
+                             r.describe(), r.finish_edge, r.old_value));
     endfunction
 
     function void close_writeback(wb_rec w);
@@ -740,6 +788,14 @@ package rob_ref_pkg;
       channel_in_reset[channel] = 1;
       channel_fall_edge[channel] = port_edge;
       channel_resets[channel]++;
+      foreach (atomics_by_word[key]) begin
+        request_rec candidates[$];
+        candidates = atomics_by_word[key];
+        foreach (candidates[i])
+          if (candidates[i].channel == channel && candidates[i].done && !candidates[i].errored &&
+              !candidates[i].discarded)
+            settle_atomic(candidates[i]);
+      end
       for (int s = 0; s < 8; s++)
         foreach (streams[s][i]) begin
           request_rec r;
@@ -753,7 +809,7 @@ package rob_ref_pkg;
               if (streams[t][j] != r && streams[t][j].line == r.line && streams[t][j].opcode == OP_READ)
                 twins++;
           if (is_atomic(r.opcode))
-            r.write_optional = 1;
+            r.reset_seen = 1;
           if (r.opcode == OP_READ && r.answered && r.top_edge < port_edge - 1 && twins == 0)
             continue;
           if (r.opcode == OP_READ && !r.answered && twins == 0)
@@ -812,17 +868,6 @@ package rob_ref_pkg;
 
     // End of run
 
-    // An atomic cut off by a channel reset after its old value left may never
-    // write, so its old value is only checked against the word's history.
-    function bit word_held(request_rec r);
-      line_hist h;
-      h = hist(r.line);
-      for (int i = r.low_version; i < h.versions.size(); i++)
-        if (h.versions[i][64*r.word +: 64] == r.old_value)
-          return 1;
-      return 0;
-    endfunction
-
     function void match_atomics();
       foreach (executions[key]) begin
         request_rec candidates[$];
@@ -848,8 +893,6 @@ package rob_ref_pkg;
             found = 1;
             break;
           end
-          if (!found && r.write_optional)
-            found = word_held(r);
           if (!found)
             bench_fail($sformatf("%s returned old value %h, which no execution on the channel read and updated that way",
                                  r.describe(), r.old_value));
@@ -883,13 +926,8 @@ package rob_ref_pkg;
         request_rec candidates[$];
         candidates = atomics_by_word[key];
         foreach (candidates[i])
-          if (candidates[i].done && !candidates[i].errored && !candidates[i].discarded && !executions.exists(key)) begin
-            if (!candidates[i].write_optional)
-              bench_fail($sformatf("%s completed but its channel never executed it", candidates[i].describe()));
-            else if (!word_held(candidates[i]))
-              bench_fail($sformatf("%s returned old value %h, which the word never held", candidates[i].describe(),
-                                   candidates[i].old_value));
-          end
+          if (candidates[i].done && !candidates[i].errored && !candidates[i].discarded && !executions.exists(key))
+            bench_fail($sformatf("%s completed but its channel never executed it", candidates[i].describe()));
       end
     endfunction
 

@@ -286,6 +286,10 @@ module rob_top_tb;
   // Longest stall sweep
   localparam int STALL_SWEEP_MAX = 40;
 
+  // Reads in the throughput window
+  localparam longint THROUGHPUT_WINDOW = 10000;
+  localparam int     THROUGHPUT_WARM_UP = 1000;
+
   // ------------------------------------------------------------------
   // Clocks
 
@@ -1090,7 +1094,7 @@ module rob_top_tb;
 
   task automatic test_workload();
     traffic_t mixed;
-    real      cycles_per_line;
+    longint   window_cycles;
     int       isolated_max;
     longint   first;
     longint   last;
@@ -1102,21 +1106,25 @@ module rob_top_tb;
     set_controllers(100, 100, 6, 16, 2, 8, 0);
     cpl_ready_pct = 100;
     model.group = 1;
-    for (int i = 0; i < 10400; i++)
+    for (int i = 0; i < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 400; i++)
       send_read(any_line(), i % 8);
     wait_quiet(40000, "throughput phase");
     model.group = 0;
-    if (model.group_done_edges.size() < 10300)
+    if (model.group_done_edges.size() < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 300)
       bench_fail("throughput phase completed too few reads");
-    first = model.group_done_edges[100];
-    last = model.group_done_edges[10100];
-    cycles_per_line = real'(last - first) / 10000.0;
-    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", 10000, last - first));
+    // Measure after the warm-up, once the backlog of the first 128 reads,
+    // answered in random order, has drained
+    first = model.group_done_edges[THROUGHPUT_WARM_UP];
+    last = model.group_done_edges[THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW];
+    window_cycles = last - first;
+    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", THROUGHPUT_WINDOW, window_cycles));
 
     // R4: isolated reads at the head of their streams for the latency figure
     bench_note("R4 head latency phase");
+    // Leave idle cycles between the read beats of every other read, which
+    // gives the longest wait from the last beat to the completion
     for (int i = 0; i < 48; i++) begin
-      set_controllers(100, 100, 2 + i % 7, 2 + i % 7 + $urandom_range(20, 0), 2, 8, 0);
+      set_controllers(100, 100, 2 + i % 7, 2 + i % 7 + $urandom_range(20, 0), 2, 8, (i % 2) * 50);
       send_read(random_line(i % 4), $urandom_range(7, 0));
       wait_quiet(600, "isolated read");
       wait_cycles($urandom_range(7, 0));
@@ -1137,7 +1145,10 @@ module rob_top_tb;
     if (model.parked_reads < 20)
       bench_fail("workload produced fewer than 20 reads behind a tracked writeback");
 
-    $display("FIGURE port_cycles_per_line %0.3f", cycles_per_line);
+    // Print the ratio from integers, rounded up in the sixth decimal, so that
+    // a figure above its limit can never print at the limit
+    $display("FIGURE port_cycles_per_line %0d.%06d", window_cycles / THROUGHPUT_WINDOW,
+             ((window_cycles % THROUGHPUT_WINDOW) * 1000000 + THROUGHPUT_WINDOW - 1) / THROUGHPUT_WINDOW);
     $display("FIGURE head_latency_cycles %0.2f", real'(model.latency_max));
     bench_note($sformatf("head latency over %0d reads: largest %0d (isolated phase %0d)",
                          model.latency_count, model.latency_max, isolated_max));
@@ -2648,7 +2659,439 @@ module rob_top_tb;
       atomic_at_port_reset(round);
 
     acknowledge_while_stalled();
+    test_atomic_reset();
     ring_read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: read_starve
+
+  // A read of a line that keeps being written back must complete this many
+  // clk_port cycles after the acknowledge of the last writeback that it must
+  // see. From that acknowledge at the controller: the acknowledge reaches the
+  // top (7), the read is re-dispatched (4) and crosses into the channel (5)
+  // behind at most one writeback of the stream, whose beats go first (12), it
+  // is answered after at most 6 clk_mc cycles with four beats (15), its last
+  // beat reaches the top (7), and both completion beats leave (8), 58 cycles
+  // in all. The interface does not bound the block's own command path, so the
+  // bound adds one period of the stream (14).
+  localparam int STARVE_BOUND = 72;
+
+  request_rec starve_reads[$];
+  longint     starve_cutoffs[$];
+  bit         starve_stream_on = 1'b0;
+  int         starve_worst = 0;
+
+  // Wait until the middle of the cycle two edges before a transfer edge, so
+  // that whatever is queued then transfers at that edge
+  task automatic wait_offer_edge(longint transfer_edge);
+    wait_until(port_edge_time(transfer_edge - 2) + port_period_ps / 2);
+  endtask
+
+  // Send a writeback of a line at every period-th edge, until stopped
+  task automatic writeback_stream(line_t line, longint first_edge, int period);
+    longint transfer_edge;
+    transfer_edge = first_edge;
+    while (starve_stream_on) begin
+      wait_offer_edge(transfer_edge);
+      if (!starve_stream_on)
+        break;
+      send_writeback(line, random_data());
+      transfer_edge += period;
+    end
+  endtask
+
+  // Watch a read of a streamed line. It may wait for every writeback to its
+  // line accepted up to the cutoff edge, and must complete within the bound
+  // after the last acknowledge among them.
+  function automatic void watch_read(request_rec r, longint cutoff);
+    starve_reads.push_back(r);
+    starve_cutoffs.push_back(cutoff);
+  endfunction
+
+  function automatic bit check_watched_read(request_rec r, longint cutoff, longint now_edge);
+    line_hist h;
+    longint   base;
+    wb_rec    last;
+    int       written;
+    h = model.hist(r.line);
+    base = r.accept_edge;
+    last = null;
+    foreach (h.writebacks[i]) begin
+      wb_rec w;
+      w = h.writebacks[i];
+      if (w.accept_edge > cutoff || w.risky)
+        continue;
+      if (!w.acked) begin
+        if (now_edge > w.accept_edge + 600)
+          bench_fail($sformatf("writeback %0d to line %h, accepted at edge %0d, not acknowledged 600 cycles later",
+                               w.seq, w.line, w.accept_edge));
+        return 0;
+      end
+      if (port_edge_at(w.ack_ps) > base) begin
+        base = port_edge_at(w.ack_ps);
+        last = w;
+      end
+    end
+    if (r.finish_edge >= 0) begin
+      if (r.finish_edge - base > starve_worst)
+        starve_worst = int'(r.finish_edge - base);
+      return 1;
+    end
+    if (now_edge <= base + STARVE_BOUND)
+      return 0;
+    written = 0;
+    foreach (h.writebacks[i])
+      if (h.writebacks[i].accept_edge > r.accept_edge && h.writebacks[i].version >= 0)
+        written++;
+    dump_state();
+    bench_fail($sformatf("%s not complete %0d cycles after %s (edge %0d, bound %0d); its read %s, and %0d later writebacks of its line have been written since",
+                         r.describe(), now_edge - base,
+                         last == null ? "its acceptance" : $sformatf("the acknowledge of writeback %0d", last.seq),
+                         base, STARVE_BOUND,
+                         r.itag < 0 ? $sformatf("was never issued to channel %0d", r.channel) : "was issued",
+                         written));
+    return 0;
+  endfunction
+
+  task automatic watch_reads();
+    forever begin
+      @(posedge clk_port);
+      #(0.01);
+      for (int i = starve_reads.size() - 1; i >= 0; i--)
+        if (check_watched_read(starve_reads[i], starve_cutoffs[i], port_edge_now())) begin
+          starve_reads.delete(i);
+          starve_cutoffs.delete(i);
+        end
+    end
+  endtask
+
+  // Request accepted as the given sequence number, once it is
+  task automatic accepted_request(int seq, output request_rec r);
+    wait_accepted(seq + 1, 400, "directed request");
+    r = request_by_seq(seq);
+  endtask
+
+  // Report how the writebacks of a streamed line overlapped
+  function automatic void stream_summary(line_t line, longint from_edge);
+    line_hist h;
+    int       count;
+    int       overlapped;
+    int       most_open;
+    h = model.hist(line);
+    count = 0;
+    overlapped = 0;
+    most_open = 0;
+    foreach (h.writebacks[i]) begin
+      int open_now;
+      if (h.writebacks[i].accept_edge < from_edge)
+        continue;
+      count++;
+      if (i > 0 && (!h.writebacks[i - 1].acked ||
+                    port_edge_at(h.writebacks[i - 1].ack_ps) >= h.writebacks[i].accept_edge))
+        overlapped++;
+      open_now = 0;
+      foreach (h.writebacks[j])
+        if (h.writebacks[j].accept_edge <= h.writebacks[i].accept_edge &&
+            (!h.writebacks[j].acked || port_edge_at(h.writebacks[j].ack_ps) >= h.writebacks[i].accept_edge))
+          open_now++;
+      if (open_now > most_open)
+        most_open = open_now;
+    end
+    bench_note($sformatf("  %0d writebacks of line %h, %0d accepted before the one ahead was acknowledged, at most %0d tracked at once",
+                         count, line, overlapped, most_open));
+  endfunction
+
+  // Reads on stream 0 while a line is streamed: a read of the line and a read
+  // of another channel each round
+  task automatic poll_stream_zero(line_t line, int rounds, int spacing);
+    for (int i = 0; i < rounds; i++) begin
+      int         seq;
+      request_rec r;
+      wait_cycles(spacing);
+      seq = model.next_seq;
+      send_read(line, 0);
+      send_read(random_line((channel_of(line) + 1 + i % 3) % 4), 0);
+      accepted_request(seq, r);
+      watch_read(r, r.accept_edge);
+    end
+  endtask
+
+  // Data of a read: the given writeback's or a later one's
+  function automatic void expect_data_from(request_rec r, wb_rec first, string what);
+    line_hist h;
+    bit       seen;
+    h = model.hist(r.line);
+    seen = 0;
+    foreach (h.writebacks[i])
+      if (h.writebacks[i].seq >= first.seq && h.writebacks[i].data == r.data)
+        seen = 1;
+    if (!seen)
+      bench_fail($sformatf("%s: %s returned data of no writeback from %0d on", what, r.describe(), first.seq));
+  endfunction
+
+  // The input of the issue: W1 and W2 to a line, a read of it on stream 0 and
+  // a read of another channel on stream 1, then a writeback of the line every
+  // 14 cycles, each accepted before the one ahead is acknowledged
+  task automatic starve_base(int channel, bit streamed);
+    line_t      line;
+    longint     start;
+    int         seq;
+    request_rec read;
+    wb_rec      second;
+    line = random_line(channel);
+    start = port_edge_now() + 4;
+    wait_offer_edge(start);
+    send_writeback(line, random_data());
+    wait_offer_edge(start + 12);
+    send_writeback(line, random_data());
+    wait_offer_edge(start + 18);
+    seq = model.next_seq;
+    send_read(line, 0);
+    send_read(random_line((channel + 2) % 4), 1);
+    if (streamed) begin
+      starve_stream_on = 1'b1;
+      fork
+        writeback_stream(line, start + 32, 14);
+      join_none
+    end
+    accepted_request(seq, read);
+    second = model.hist(line).writebacks[1];
+    if (model.hist(line).writebacks[0].accept_edge != start || second.accept_edge != start + 12 ||
+        read.accept_edge != start + 18)
+      bench_note($sformatf("note: W1, W2 and the read accepted at edges %0d, %0d and %0d, aimed at %0d, %0d and %0d",
+                           model.hist(line).writebacks[0].accept_edge, second.accept_edge, read.accept_edge,
+                           start, start + 12, start + 18));
+    watch_read(read, read.accept_edge);
+    if (streamed)
+      poll_stream_zero(line, 8, 40);
+    while (read.finish_edge < 0)
+      @(posedge clk_port);
+    bench_note($sformatf("  read of line %h accepted at edge %0d, completed at edge %0d, W2 acknowledged near edge %0d",
+                         line, read.accept_edge, read.finish_edge, port_edge_at(second.ack_ps)));
+    starve_stream_on = 1'b0;
+    wait_quiet(2000, "read of a streamed line");
+    expect_data_from(read, second, "read behind W1 and W2");
+    if (streamed)
+      stream_summary(line, start);
+  endtask
+
+  // The read parks on a writeback whose acknowledge is late, and the stream
+  // starts while it is parked
+  task automatic starve_parked(int channel);
+    line_t      line;
+    mc_command  write;
+    longint     start;
+    int         seq;
+    request_rec read;
+    wb_rec      first;
+    line = random_line(channel);
+    controllers[channel].hold_acks = 1;
+    send_writeback(line, random_data());
+    wait_write_done(channel, line, write);
+    first = model.hist(line).writebacks[$];
+    seq = model.next_seq;
+    send_read(line, 0);
+    accepted_request(seq, read);
+    write.ready_ps = now_ps() + 70 * MC_PERIOD_PS;
+    controllers[channel].hold_acks = 0;
+    wait_cycles(12);
+    start = port_edge_now() + 3;
+    starve_stream_on = 1'b1;
+    fork
+      writeback_stream(line, start, 14);
+    join_none
+    watch_read(read, read.accept_edge);
+    poll_stream_zero(line, 6, 40);
+    while (read.finish_edge < 0)
+      @(posedge clk_port);
+    bench_note($sformatf("  read of line %h accepted at edge %0d, completed at edge %0d, its writeback acknowledged near edge %0d",
+                         line, read.accept_edge, read.finish_edge, port_edge_at(first.ack_ps)));
+    starve_stream_on = 1'b0;
+    wait_quiet(2000, "parked read of a streamed line");
+    expect_data_from(read, first, "parked read");
+    stream_summary(line, start);
+  endtask
+
+  // A writeback accepted in the same cycle as the read, which the read must
+  // see, and the stream behind it
+  task automatic starve_same_cycle(int channel);
+    line_t      line;
+    longint     start;
+    int         seq;
+    request_rec read;
+    wb_rec      same;
+    line = random_line(channel);
+    start = port_edge_now() + 4;
+    wait_offer_edge(start);
+    seq = model.next_seq;
+    send_writeback(line, random_data());
+    send_read(line, 0);
+    starve_stream_on = 1'b1;
+    fork
+      writeback_stream(line, start + 6, 14);
+    join_none
+    accepted_request(seq, read);
+    same = model.hist(line).writebacks[0];
+    if (same.accept_edge != read.accept_edge)
+      bench_fail($sformatf("writeback and read of line %h accepted at edges %0d and %0d, not in one cycle",
+                           line, same.accept_edge, read.accept_edge));
+    watch_read(read, read.accept_edge);
+    poll_stream_zero(line, 6, 40);
+    while (read.finish_edge < 0)
+      @(posedge clk_port);
+    bench_note($sformatf("  read of line %h accepted with its writeback at edge %0d, completed at edge %0d",
+                         line, read.accept_edge, read.finish_edge));
+    starve_stream_on = 1'b0;
+    wait_quiet(2000, "read with a writeback in its cycle");
+    expect_data_from(read, same, "read with a writeback in its cycle");
+    stream_summary(line, start);
+  endtask
+
+  // The read waits behind an atomic that holds the request port, while the
+  // stream starts. Once the atomic goes on, the read may also wait for the
+  // writebacks tracked when it reaches the search.
+  task automatic starve_behind_atomic(int channel);
+    line_t      line;
+    line_t      atomic_line;
+    mc_command  write;
+    longint     start;
+    int         seq;
+    request_rec read;
+    atomic_line = random_line((channel + 1) % 4);
+    line = random_line(channel);
+    controllers[(channel + 1) % 4].hold_acks = 1;
+    send_writeback(atomic_line, random_data());
+    wait_write_done((channel + 1) % 4, atomic_line, write);
+    seq = model.next_seq;
+    send_request(OP_ADD, atomic_line, 3, 5, 64'h11);
+    send_read(line, 0);
+    accepted_request(seq + 1, read);
+    start = port_edge_now() + 3;
+    starve_stream_on = 1'b1;
+    fork
+      writeback_stream(line, start, 14);
+    join_none
+    wait_cycles(50);
+    write.ready_ps = now_ps();
+    controllers[(channel + 1) % 4].hold_acks = 0;
+    while (!write.writeback.acked)
+      @(posedge clk_port);
+    watch_read(read, port_edge_at(write.writeback.ack_ps) + 16);
+    poll_stream_zero(line, 4, 40);
+    while (read.finish_edge < 0)
+      @(posedge clk_port);
+    bench_note($sformatf("  read of line %h accepted at edge %0d behind a held atomic, released near edge %0d, completed at edge %0d",
+                         line, read.accept_edge, port_edge_at(write.writeback.ack_ps), read.finish_edge));
+    starve_stream_on = 1'b0;
+    wait_quiet(2000, "read behind a held atomic");
+    stream_summary(line, start);
+  endtask
+
+  task automatic test_read_starve();
+    set_controllers(100, 100, 2, 6, 24, 24, 0);
+    fork
+      watch_reads();
+    join_none
+
+    bench_note("reads of a line with two writebacks ahead, no stream");
+    for (int channel = 0; channel < 4; channel += 3)
+      starve_base(channel, 1'b0);
+
+    bench_note("reads of a line written back every 14 cycles, W1 and W2 ahead");
+    for (int channel = 1; channel < 4; channel++)
+      starve_base(channel, 1'b1);
+
+    bench_note("stream starting while the read is parked");
+    for (int channel = 0; channel < 2; channel++)
+      starve_parked(channel);
+
+    bench_note("stream with a writeback in the read's cycle");
+    for (int channel = 2; channel < 4; channel++)
+      starve_same_cycle(channel);
+
+    bench_note("stream while the read waits behind a held atomic");
+    starve_behind_atomic(0);
+
+    bench_note($sformatf("largest wait after the last acknowledge: %0d cycles of %0d", starve_worst, STARVE_BOUND));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: atomic_reset, also part of the protocol run
+
+  // Atomic write cut off by a channel reset
+  // The controller answers the atomic's read at once and holds back either the
+  // write data (wdata_ready low) or, once it has all four beats, the
+  // acknowledge. The channel reset then takes the write or its acknowledge
+  // with it, so the atomic must complete with an error.
+  task automatic atomic_write_at_channel_reset(int channel, int opcode, bit data_taken, int round);
+    line_t      line;
+    int         word;
+    int         stream;
+    int         seq;
+    bit [63:0]  operand;
+    bit [63:0]  old_value;
+    mc_command  write;
+    request_rec atomic;
+    line = random_line(channel);
+    word = (round * 3 + 2) % 8;
+    stream = round % 8;
+    old_value = model.current_line(line)[64*word +: 64];
+    operand = (opcode == OP_CAS) ? old_value : {$urandom, $urandom};
+    controllers[channel].read_latency_min = 1;
+    controllers[channel].read_latency_max = 1;
+    if (data_taken)
+      controllers[channel].hold_acks = 1;
+    else
+      controllers[channel].hold_wdata = 1;
+    seq = model.next_seq;
+    send_request(opcode, line, word, stream, operand, {$urandom, $urandom});
+    send_read(random_line((channel + 1) % 4), stream);
+    accepted_request(seq, atomic);
+
+    // Wait for the write command, and for all its beats if they are taken
+    write = null;
+    while (write == null) begin
+      @(posedge clk_mc[channel]);
+      foreach (controllers[channel].outstanding[id])
+        if (controllers[channel].outstanding[id].kind == CMD_ATOMIC_WRITE &&
+            controllers[channel].outstanding[id].line == line &&
+            (!data_taken || controllers[channel].outstanding[id].beats == 4))
+          write = controllers[channel].outstanding[id];
+      if (port_edge_now() > atomic.accept_edge + 400)
+        bench_fail($sformatf("%s: its write never reached channel %0d", atomic.describe(), channel));
+    end
+    wait_cycles(40);
+    bench_note($sformatf("  %s, write %s at the reset", atomic.describe(),
+                         data_taken ? "taken and not acknowledged" : "waiting for wdata_ready"));
+    channel_reset(channel, 10.0);
+    controllers[channel].hold_acks = 0;
+    controllers[channel].hold_wdata = 0;
+    controllers[channel].read_latency_min = 2;
+    controllers[channel].read_latency_max = 6;
+    wait_quiet(1500, "atomic write at a channel reset");
+    if (!atomic.errored)
+      bench_fail($sformatf("%s completed without error, but its write was not acknowledged when the channel reset took effect",
+                           atomic.describe()));
+    if (!data_taken && controllers[channel].read_memory(line)[64*word +: 64] != old_value)
+      bench_fail($sformatf("word %0d of line %h changed, although the controller never took the write data", word, line));
+
+    // The channel works on after the reset
+    send_request(OP_ADD, line, word, stream, 64'h1);
+    send_read(line, stream);
+    wait_quiet(1500, "atomic after a channel reset");
+  endtask
+
+  task automatic test_atomic_reset();
+    int opcodes [3];
+    opcodes = '{OP_ADD, OP_SMAX, OP_CAS};
+    set_controllers(100, 100, 2, 6, 2, 6, 0);
+    bench_note("atomic whose write data is held at a channel reset");
+    for (int round = 0; round < 4; round++)
+      atomic_write_at_channel_reset(round, opcodes[round % 3], 1'b0, round);
+    bench_note("atomic whose write is taken and not acknowledged at a channel reset");
+    for (int round = 4; round < 8; round++)
+      atomic_write_at_channel_reset(round % 4, opcodes[round % 3], 1'b1, round);
   endtask
 
   // ------------------------------------------------------------------
@@ -2722,6 +3165,8 @@ module rob_top_tb;
       "reset_min":     test_reset_min();
       "parity":        test_parity();
       "protocol":      test_protocol();
+      "read_starve":   test_read_starve();
+      "atomic_reset":  test_atomic_reset();
       default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
