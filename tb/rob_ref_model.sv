@@ -276,6 +276,8 @@ package rob_ref_pkg;
     int         latency_max = -1;
     int         latency_count;
     int         latency_hist[32];
+    int         phase_latency_max = -1;
+    int         phase_latency_count;
 
     // throughput window
     int         group;
@@ -476,6 +478,9 @@ package rob_ref_pkg;
       latency_count++;
       if (latency > latency_max)
         latency_max = latency;
+      phase_latency_count++;
+      if (latency > phase_latency_max)
+        phase_latency_max = latency;
       if (latency >= 0 && latency < 32)
         latency_hist[latency]++;
     endfunction

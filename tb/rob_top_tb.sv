@@ -1121,16 +1121,18 @@ module rob_top_tb;
 
     // R4: isolated reads at the head of their streams for the latency figure
     bench_note("R4 head latency phase");
-    // Leave idle cycles between the read beats of every other read, which
-    // gives the longest wait from the last beat to the completion
+    model.phase_latency_max = -1;
+    model.phase_latency_count = 0;
+    // Leave idle cycles between the read beats of every other read, so that
+    // the figure also covers lines that reach the top with gaps
     for (int i = 0; i < 48; i++) begin
       set_controllers(100, 100, 2 + i % 7, 2 + i % 7 + $urandom_range(20, 0), 2, 8, (i % 2) * 50);
       send_read(random_line(i % 4), $urandom_range(7, 0));
       wait_quiet(600, "isolated read");
       wait_cycles($urandom_range(7, 0));
     end
-    isolated_max = model.latency_max;
-    bench_note($sformatf("isolated reads: %0d measured, largest latency %0d", model.latency_count, isolated_max));
+    isolated_max = model.phase_latency_max;
+    bench_note($sformatf("isolated reads: %0d measured, largest latency %0d", model.phase_latency_count, isolated_max));
 
     // R7: sustained mixed traffic with writebacks and parked reads
     bench_note("R7 mixed traffic phase");
