@@ -303,7 +303,8 @@ when its first beat transfers. ``wb_ready`` is low during the port reset,
 while all 16 tracker entries are in use (for a first beat), and while the
 writeback buffers are full. ``wb_ready`` does not depend on the other
 writeback inputs in the same cycle. A writeback holds its tracker entry until
-the controller acknowledges its write.
+the controller acknowledges its write and every earlier writeback to the
+same line has released its entry.
 
 Channel ports
 -------------

@@ -109,24 +109,39 @@ opcode is marked complete with an error at acceptance and goes no further.
 
 The channel is the XOR fold of the line address given on the interface page.
 
-Stage S1 compares the line with all 16 tracker entries and latches one match
-flag for each valid entry. Stage S2 sends the read to its channel's command
-queue if no flag is left, and otherwise parks it in ``rob_tag_state`` with
-the index of the lowest flagged entry. Every release in flight clears its
-flags before S2 decides: the release mask of a cycle is applied to the flags
-that S1 latches in that cycle and to the flags that S2 reads in that cycle,
-and the same mask clears tracker entries and wakes parked tags at the end of
-that cycle. While S2 holds (its command queue is full, or an atomic waits), it writes
-its masked flags back every cycle. S2 also holds while a writeback's last beat
-at the head of the tracker's path claims the same command queue. A read can therefore never park on an
-entry whose release it has already passed.
+The tracker keeps the entries of each line in allocation order. A new entry
+follows the youngest valid entry of its line, and an entry that follows
+another is released only after that one, so an acknowledge that arrives
+before the acknowledge of an older writeback to the same line is kept until
+then. The release of the youngest entry of a line therefore means that every
+older entry of the line has been released. A new entry joins this order one
+cycle after it is taken. A read that reaches S1 in that cycle was accepted
+before the writeback's first beat, so it need not wait for it.
 
-A parked read is woken when its entry is released, whether or not another
-writeback to its line is still tracked. Woken reads go back through S1 and S2
-(re-dispatch), before new requests and lowest tag first, with the line read
-from the tag table. A read that still matches an entry parks again. The
-search, not the wake-up, decides that every earlier writeback to the line has
-been acknowledged, so the tracker needs no age order.
+Stage S1 compares the line with the tracker entries in the request's first
+cycle there and latches one flag for each match. A read matches only the
+youngest valid entry of its line, and an atomic matches every valid entry of
+its line. The flags are kept while S1 holds, so writebacks taken while a
+request waits in S1 are not waited for. Stage S2 sends the read to its
+channel's command queue if no flag is left, and otherwise parks it in
+``rob_tag_state`` with the index of the flagged entry. Every release in flight
+clears its flags before S2 decides: the release mask of a cycle is applied to
+the flags that S1 latches or keeps in that cycle and to the flags that S2
+reads in that cycle, and the same mask clears tracker entries and wakes parked
+tags at the end of that cycle. While S2 holds (its command queue is full, or
+an atomic waits), it writes its masked flags back every cycle. S2 also holds
+while a writeback's last beat at the head of the tracker's path claims the
+same command queue. A read can therefore never park on an entry whose release
+it has already passed.
+
+A parked read is woken when its entry is released, and by then every
+writeback to its line that it found has been acknowledged. Woken reads go
+back through S1 and S2 (re-dispatch), before new requests and lowest tag
+first, with the line read from the tag table. They are not searched again,
+so writebacks to the line that arrive after the read never hold it. A read
+waits only for the writebacks to its line that the tracker holds when the
+read first reaches S1, which include every writeback accepted in the same
+cycle as the read or earlier.
 
 Order is fixed at acceptance, when the tag joins its stream. Dispatch and
 channel order are free.
@@ -249,7 +264,8 @@ channel's write-beat queue as they arrive, and its write command follows the
 fourth beat into the command queue, so beats and commands stay in the same
 order. The tracker's path between the port and the queues holds three beats,
 enough for one beat per cycle, and each write-beat queue holds one writeback,
-so that a channel waiting for write-data credit holds no beat in the path. The entry is held until the controller's acknowledge crosses back.
+so that a channel waiting for write-data credit holds no beat in the path. The entry is held until the controller's acknowledge crosses back and
+the entry ahead of it in its line's order is released.
 
 Up to four acknowledges arrive in one cycle, one from each partition. They
 are registered next to ``rob_tag_state`` and form a 16-bit release mask. The

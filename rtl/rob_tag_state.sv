@@ -33,6 +33,11 @@ module rob_tag_state (
   input  logic [3:0][3:0]   wack_entry,
   input  logic [3:0]        ret_idle,
 
+  // Release order of the tracker
+  output logic [15:0]       ack_mask,
+  input  logic [15:0]       entry_held,
+  input  logic [15:0]       entry_due,
+
   // Per-tag flags
   output logic [127:0]      tag_complete,
   output logic [127:0]      tag_error,
@@ -66,6 +71,7 @@ module rob_tag_state (
 
   // Tracker search
   output logic [39:0]       search_line,
+  output logic              search_all,
   input  logic [15:0]       search_match,
   output logic              search_atomic,
 
@@ -85,6 +91,7 @@ module rob_tag_state (
     logic [39:0] line;
     logic [1:0]  channel;
     logic        atomic;
+    logic        settled;
   } request_t;
 
   // Per-tag state
@@ -100,6 +107,7 @@ module rob_tag_state (
 
   logic [15:0]       release_q;
   logic [3:0][15:0]  release_tags;
+  logic [15:0]       release_ack;
   logic [15:0]       release_raw;
   logic [15:0]       release_stage;
   logic [15:0]       release_next;
@@ -110,6 +118,10 @@ module rob_tag_state (
   logic              s2_clk;
   request_t          s1_q;
   logic              s1_valid;
+  logic              s1_fresh;
+  logic [15:0]       s1_found;
+  logic [15:0]       s1_flags;
+  logic [15:0]       s1_hold;
   logic              s1_out;
   logic              s1_load;
   request_t          s1_source;
@@ -179,19 +191,25 @@ module rob_tag_state (
 
   // Form the release mask
   // Acknowledges of a flushing channel are dropped, because the flush releases
-  // that channel's entries itself and an entry may be reused right after.
+  // that channel's entries itself and an entry may be reused right after. The
+  // tracker holds an acknowledged entry while an older entry of its line is
+  // valid, and hands it back as due once that one is released.
   always_comb begin
-    release_next = '0;
-    release_raw  = '0;
+    release_ack = '0;
+    release_raw = '0;
     for (int k = 0; k < 4; k++) begin
       if (wack_valid[k] && !chan_flush[k]) begin
-        release_next[wack_entry[k]] = 1'b1;
+        release_ack[wack_entry[k]] = 1'b1;
       end
       if (wack_valid[k]) begin
         release_raw[wack_entry[k]] = 1'b1;
       end
     end
+    release_next = (release_ack & ~entry_held) | entry_due;
+    release_raw  = (release_raw & ~entry_held) | entry_due;
   end
+
+  assign ack_mask = release_ack;
 
   // Equal copies of the mask serve S2 and each quarter of the tags' wake-up, so
   // that no copy drives more than 32 tags.
@@ -240,15 +258,18 @@ module rob_tag_state (
 
   // The source is selected by the registered pending flag, so a new request waits
   // in a cycle in which a flushed re-dispatch read is dropped.
+  // A re-dispatched read is settled: it was woken by the release of the youngest
+  // entry of its line that it found, so every entry it waits for is released.
   always_comb begin
     if (again_source) begin
-      s1_source = '{tag: again_tag, line: again_line, channel: again_channel, atomic: 1'b0};
+      s1_source = '{tag: again_tag, line: again_line, channel: again_channel, atomic: 1'b0, settled: 1'b1};
     end else begin
-      s1_source = '{tag: new_tag, line: new_line, channel: new_channel, atomic: new_atomic};
+      s1_source = '{tag: new_tag, line: new_line, channel: new_channel, atomic: new_atomic, settled: 1'b0};
     end
   end
 
   assign search_line   = s1_q.line;
+  assign search_all    = s1_q.atomic;
   assign search_atomic = (s1_valid && s1_q.atomic) || (s2_valid && s2_q.atomic);
 
   always_ff @(posedge clk) begin
@@ -270,6 +291,25 @@ module rob_tag_state (
 
   always_ff @(posedge s1_clk) begin
     s1_q <= s1_source;
+  end
+
+  // Keep the first search of S1
+  // The tracker is searched in the first cycle of a request in S1, and the flags
+  // are kept from there while S1 holds, so that writebacks taken while the
+  // request waits in S1 are not waited for.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_fresh <= 1'b0;
+    end else begin
+      s1_fresh <= s1_load;
+    end
+  end
+
+  assign s1_found = s1_q.settled ? '0 : search_match;
+  assign s1_flags = s1_fresh ? s1_found : s1_hold;
+
+  always_ff @(posedge clk) begin
+    s1_hold <= s1_flags & ~release_stage;
   end
 
   // Decide in stage S2
@@ -320,7 +360,7 @@ module rob_tag_state (
 
   always_ff @(posedge clk) begin
     if (s2_free) begin
-      s2_flags <= search_match & ~release_stage;
+      s2_flags <= s1_flags & ~release_stage;
     end else begin
       s2_flags <= flags_now;
     end

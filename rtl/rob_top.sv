@@ -207,6 +207,9 @@ module rob_top (
   logic [127:0] tag_free;
   logic [127:0] tag_redispatch;
   logic [15:0]  release_mask;
+  logic [15:0]  ack_mask;
+  logic [15:0]  entry_held;
+  logic [15:0]  entry_due;
   logic [3:0]   stage_flush;
   logic         pick_failed;
   logic         again_valid;
@@ -221,6 +224,7 @@ module rob_top (
   logic [7:0]   pick_group;
   logic [15:0]  pick_member;
   logic [39:0]  search_line;
+  logic         search_all;
   logic [15:0]  search_match;
   logic [3:0]   command_room;
   logic [3:0]   operand_busy;
@@ -471,6 +475,9 @@ module rob_top (
     .wack_valid          (wack_valid_q),
     .wack_entry          (wack_entry_q),
     .ret_idle            (ret_idle_q),
+    .ack_mask            (ack_mask),
+    .entry_held          (entry_held),
+    .entry_due           (entry_due),
     .tag_complete        (tag_complete),
     .tag_error           (tag_error),
     .tag_single          (tag_single),
@@ -497,6 +504,7 @@ module rob_top (
     .pick_group          (pick_group),
     .pick_member         (pick_member),
     .search_line         (search_line),
+    .search_all          (search_all),
     .search_match        (search_match),
     .search_atomic       (search_atomic),
     .command_room        (command_room),
@@ -521,7 +529,11 @@ module rob_top (
     .wb_data       (wb_data),
     .wb_last       (wb_last),
     .search_line   (search_line),
+    .search_all    (search_all),
     .search_match  (search_match),
+    .ack_mask      (ack_mask),
+    .entry_held    (entry_held),
+    .entry_due     (entry_due),
     .release_mask  (release_mask),
     .beat_room     (beat_room),
     .command_room  (command_room),

@@ -16,7 +16,11 @@ module rob_tracker (
 
   // Search and release
   input  logic [39:0]  search_line,
+  input  logic         search_all,
   output logic [15:0]  search_match,
+  input  logic [15:0]  ack_mask,
+  output logic [15:0]  entry_held,
+  output logic [15:0]  entry_due,
   input  logic [15:0]  release_mask,
 
   // Channel queues
@@ -55,6 +59,18 @@ module rob_tracker (
   logic              any_free;
   logic [3:0]        lowest_free;
   logic [15:0]       flushed;
+
+  // Order of the entries of one line
+  logic [15:0]       entry_tail;
+  logic [15:0]       entry_follows;
+  logic [15:0][3:0]  entry_before;
+  logic [15:0]       entry_acked;
+  logic [15:0]       line_tail;
+  logic [15:0]       line_tail_q;
+  logic [15:0]       found_tail;
+  logic [3:0]        tail_index;
+  logic [15:0]       taken;
+  logic [15:0]       taken_q;
 
   // Port register and the writeback in progress
   logic              port_valid;
@@ -134,10 +150,12 @@ module rob_tracker (
 
   assign port_channel = port_fold[0] ^ port_fold[1];
 
-  // Search every valid entry
+  // Search the valid entries
+  // A read is given only the youngest entry of its line, because the entries of
+  // one line are released in their allocation order. An atomic is given all.
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      search_match[e] = entry_valid[e] && entry_line[e] == search_line;
+      search_match[e] = entry_valid[e] && (search_all || entry_tail[e]) && entry_line[e] == search_line;
       flushed[e]      = entry_valid[e] && chan_flush[entry_channel[e]];
     end
   end
@@ -207,6 +225,69 @@ module rob_tracker (
       end
     end
   end
+
+  // Chain the entries of each line
+  // A new entry follows the youngest valid entry of its line. An entry that
+  // follows another is held until the other is released, even when its own
+  // acknowledge comes first, so that the release of the youngest entry of a line
+  // means every older one is released.
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      taken[e]     = allocate && lowest_free == 4'(e);
+      line_tail[e] = entry_valid[e] && entry_tail[e] && entry_line[e] == port_line;
+    end
+  end
+
+  // The line search is registered, so a new entry joins the chain one cycle
+  // after it is taken, and reads do not find it in that cycle. Such a read was
+  // accepted before the writeback's first beat, because S1 is at least three
+  // cycles behind the request port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= taken;
+    end
+    line_tail_q <= line_tail;
+  end
+
+  always_comb begin
+    found_tail = line_tail_q & entry_valid & ~release_mask;
+    tail_index = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (line_tail_q[e]) begin
+        tail_index = tail_index | 4'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (taken[e]) begin
+        entry_tail[e]    <= 1'b0;
+        entry_follows[e] <= 1'b0;
+      end else if (taken_q[e]) begin
+        entry_tail[e]    <= 1'b1;
+        entry_follows[e] <= |found_tail;
+        entry_before[e]  <= tail_index;
+      end else begin
+        entry_tail[e]    <= entry_tail[e] && !(|taken_q && line_tail_q[e]);
+        entry_follows[e] <= entry_follows[e] && !release_mask[entry_before[e]];
+      end
+    end
+  end
+
+  // Keep early acknowledges of held entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_acked <= '0;
+    end else begin
+      entry_acked <= entry_follows & (entry_acked | ack_mask) & ~flushed & ~taken;
+    end
+  end
+
+  assign entry_held = entry_valid & entry_follows;
+  assign entry_due  = entry_acked & ~entry_follows;
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
     logic        entry_clk;
@@ -445,7 +526,7 @@ module rob_tracker (
       dropped_count   <= '0;
       dropped_gray    <= '0;
     end else begin
-      dropped_flags   <= {port_valid && first && drop, flushed & ~release_mask};
+      dropped_flags   <= {port_valid && first && drop, flushed & ~release_mask & ~entry_acked};
       dropped_new_q   <= dropped_new;
       dropped_pending <= dropped_pending + 6'(dropped_new_q) - 6'(dropped_pending != '0);
       dropped_count   <= dropped_count + 8'(dropped_pending != '0);
@@ -476,6 +557,9 @@ module rob_tracker (
         assert (head_lane == 4'd1 << head_channel);
       end
       assert (6'(dropped_new_q) + dropped_pending < 6'd63);
+      assert ((line_tail & (line_tail - 16'd1)) == '0);
+      assert ((release_mask & entry_valid & entry_follows) == '0);
+      assert ((entry_acked & ~entry_valid) == '0);
     end
   end
 
