@@ -162,6 +162,21 @@ if {$sdc_mode eq "func"} {
   set_output_delay {*}$shift_clock -max 5000 [all_outputs]
   set_output_delay {*}$shift_clock -min 0 [all_outputs]
 
+  # Scan flops' data inputs
+  # Select the scan flops by their library cell (SDFH*), here and, where a session reads the partitions'
+  # netlists, inside them too, and take their D pins.
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+  set scan_data [get_pins -quiet -of_objects $scan_flops -filter "direction == input && name == D"]
+  if {[llength $scan_data]} {
+    # Drop hold from every register to the scan flops' D pins, which the flops do not sample while
+    # scan_enable is held 1. The kit's SDFH cells have, beside the two hold arcs on D conditioned on !SE,
+    # one without a condition, which the timer checks in this mode too. The next-state function takes SI
+    # alone when SE is 1 (checks/scan_flop_function.py proves it for every SDFH cell of the kit). Paths
+    # from the ports keep their hold, because a port that is timed against a clock must keep a hold
+    # check, and many ports reach nothing but D pins. Setup at D stays.
+    set_false_path -hold -from [all_registers -cells] -to $scan_data
+  }
+
   # Partitions as leaf cells
   # The layout and the sign-off read each partition as one cell, and flat timing reads its netlist, where the
   # chain heads below are no pins of a cell. The layout's timer gives is_hierarchical as false and the

@@ -189,6 +189,22 @@ path.
   partition, with ``scan_enable`` held at 0 and ``scan_out`` left out, equal to the RTL, in which
   ``scan_in`` is read by nothing (``make equiv-channel``, run in CI).
 
+- Scan flops' data inputs in shift mode. Hold is dropped on the paths from every register to the D pin of
+  every scan flop, found by its library cell (``SDFH*``) at the top and, where flat timing reads the
+  partitions' netlists, inside them too, and at the partition's own flops in its file. With ``scan_enable``
+  held at 1 a flop takes SI, so D is not sampled, but the kit's ``SDFHx1`` Liberty has a third hold arc on
+  D, beside the two conditioned on ``!SE``, which has no condition and is checked in shift mode too. Paths
+  from the ports keep their hold check, because the sign-off requires one for every port that is timed
+  against a clock, and most data ports reach nothing but D pins in shift mode (475 of the partition's 479
+  inputs). Setup at D stays. The proof is the own check ``scan_flop_function``
+  (``checks/scan_flop_function.py``), which reads the next-state function of every ``SDFH`` cell of the kit
+  at the three corners, ``(!D * !SE) + (!D * !SI) + (SE * !SI)`` for ``SDFHx1``, and evaluates it over every
+  input: with SE at 1 it does not depend on D, while with SE at 0 it depends on D and with SE at 1 on SI. It
+  also fails if a netlist uses an ``SDFH`` type that no library proves, and flat timing stops in shift mode
+  if a register with a scan enable is no ``SDFH`` cell or its SE is not held at 1. ``make
+  signoff-bad-inputs`` shows the check failing on a cell whose shift term also needs D low
+  (``tests/cases/scan_flop_d_in_shift.lib``).
+
 .. list-table:: Crossings
    :header-rows: 1
 
