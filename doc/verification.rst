@@ -52,6 +52,10 @@ SIM_SEED=n``.
 The reference model also fails an atomic that completed without error if its
 write had not reached memory, or had not been acknowledged, when a reset of
 its channel took effect.
+The controller models fail a command or write-data beat that changes before
+it transfers, and after a port reset they take as commands from before it only
+the first two that are offered without a gap from four ``clk_mc`` cycles after
+the pin falls, besides the writes of atomics that had started.
 
 Mutant check
 ------------

@@ -68,6 +68,17 @@ package rob_mc_pkg;
     string      slot_log[4] = '{"", "", "", ""};
     longint     cmd_valid_since = -1;
 
+    // offered command and write-data beat
+    bit         cmd_offered = 0;
+    bit         offered_write = 0;
+    line_t      offered_line = '0;
+    bit [7:0]   offered_id = '0;
+    bit         offer_in_drain = 0;
+    bit         beat_offered = 0;
+    bit [127:0] offered_data = '0;
+    bit [15:0]  offered_mask = '0;
+    bit         offered_last = 0;
+
     // driven values, taken by the block at the next edge
     bit         cmd_ready = 0;
     bit         wdata_ready = 0;
@@ -83,6 +94,9 @@ package rob_mc_pkg;
     // port reset drain
     bit         port_in_reset = 0;
     longint     drain_window_end_ps = -1;
+    bit         idle_after_window = 0;
+    int         taken_after_window = 0;
+    bit         first_may_be_kept = 0;
     longint     recent_answer_ps[$];
     string      recent_answers[$];
 
@@ -139,6 +153,13 @@ package rob_mc_pkg;
       wack_valid = 0;
       wack_cmd = null;
       drain_window_end_ps = -1;
+      idle_after_window = 0;
+      taken_after_window = 0;
+      first_may_be_kept = 0;
+      cmd_valid_since = -1;
+      cmd_offered = 0;
+      offer_in_drain = 0;
+      beat_offered = 0;
       dropped_low = 0;
       dropped_high = 0;
       atomic_reads = 0;
@@ -161,6 +182,9 @@ package rob_mc_pkg;
     function void port_reset_fall(longint time_ps);
       port_in_reset = 1;
       drain_window_end_ps = time_ps + 4 * MC_PERIOD_PS;
+      idle_after_window = 0;
+      taken_after_window = 0;
+      first_may_be_kept = 0;
       foreach (outstanding[id])
         outstanding[id].pre_reset = 1;
       for (int s = 0; s < 4; s++)
@@ -200,8 +224,13 @@ package rob_mc_pkg;
         reset_state();
         return;
       end
-      if (cmd_valid && cmd_valid_since < 0)
+      check_offers(cmd_valid, cmd_write, cmd_line, cmd_id, wdata_valid, wdata_data, wdata_mask, wdata_last);
+      if (drain_window_end_ps >= 0 && now >= drain_window_end_ps && !cmd_valid)
+        idle_after_window = 1;
+      if (cmd_valid && cmd_valid_since < 0) begin
         cmd_valid_since = now;
+        offer_in_drain = port_in_reset || drain_pending();
+      end
       if (cmd_valid && cmd_ready)
         take_command(cmd_write, cmd_line, cmd_id, now);
       if (!cmd_valid || cmd_ready)
@@ -213,8 +242,45 @@ package rob_mc_pkg;
       drive_next(now);
     endfunction
 
+    // Check that an offered command or beat keeps its value until it transfers
+    function void check_offers(bit cmd_valid, bit cmd_write, line_t cmd_line, bit [7:0] cmd_id,
+                               bit wdata_valid, bit [127:0] wdata_data, bit [15:0] wdata_mask, bit wdata_last);
+      if (cmd_offered && !cmd_valid)
+        fail($sformatf("command id %h withdrawn before it transferred", offered_id));
+      else if (cmd_offered && {cmd_write, cmd_line, cmd_id} != {offered_write, offered_line, offered_id})
+        fail($sformatf("offered command write %0d line %h id %h changed to write %0d line %h id %h before it transferred",
+                       offered_write, offered_line, offered_id, cmd_write, cmd_line, cmd_id));
+      cmd_offered = cmd_valid && !cmd_ready;
+      offered_write = cmd_write;
+      offered_line = cmd_line;
+      offered_id = cmd_id;
+      if (beat_offered && !wdata_valid)
+        fail("write data beat withdrawn before it transferred");
+      else if (beat_offered && {wdata_data, wdata_mask, wdata_last} != {offered_data, offered_mask, offered_last})
+        fail($sformatf("offered write data beat (mask %h, last %0d) changed to mask %h, last %0d before it transferred",
+                       offered_mask, offered_last, wdata_mask, wdata_last));
+      beat_offered = wdata_valid && !wdata_ready;
+      offered_data = wdata_data;
+      offered_mask = wdata_mask;
+      offered_last = wdata_last;
+    endfunction
+
+    // Tell whether a command after the drain window can be one that the
+    // channel had issued before the port reset took effect. At most two of
+    // them wait for mcK_cmd_ready then, ahead of any command issued later, so
+    // only the first two after the window can be, and only while a command
+    // has been offered at every edge since the window ended.
+    function bit kept_command();
+      if (drain_window_end_ps < 0 || idle_after_window)
+        return 0;
+      if (taken_after_window == 0)
+        return offer_in_drain || cmd_valid_since <= drain_window_end_ps;
+      return taken_after_window == 1 && first_may_be_kept && offer_in_drain;
+    endfunction
+
     function void take_command(bit write, line_t line, bit [7:0] id, longint now);
       mc_command c;
+      bit        kept;
       c = new;
       c.write = write;
       c.line = line;
@@ -236,6 +302,15 @@ package rob_mc_pkg;
         fail($sformatf("command for line %h, which hashes to channel %0d", line, channel_of(line)));
       if (outstanding.exists(id))
         fail($sformatf("command id %h issued again before its answer", id));
+
+      // Count the commands after the drain window, atomic writes included
+      kept = kept_command();
+      if (drain_window_end_ps >= 0 && now >= drain_window_end_ps) begin
+        if (taken_after_window == 0)
+          first_may_be_kept = kept;
+        taken_after_window++;
+      end
+
       // An atomic whose read the channel issued before the port reset still
       // writes its result, during the reset or the drain.
       if (c.kind == CMD_ATOMIC_WRITE && slot_read[id[1:0]] != null && slot_read[id[1:0]].line == line &&
@@ -245,10 +320,15 @@ package rob_mc_pkg;
       end else if (now < drain_window_end_ps) begin
         c.pre_reset = 1;
         c.near_reset = 1;
+      end else if (kept) begin
+        c.pre_reset = 1;
       end else begin
         if (port_in_reset)
-          fail($sformatf("command id %h issued at %0d ps while the port reset is asserted (valid since %0d ps, drain window ended %0d ps)%s",
-                         id, now, cmd_valid_since, drain_window_end_ps, slot_text(id)));
+          fail($sformatf("command id %h issued at %0d ps while the port reset is asserted, and not one of the commands that waited when it took effect (command %0d after the drain window, valid since %0d ps, window ended %0d ps)%s",
+                         id, now, taken_after_window, cmd_valid_since, drain_window_end_ps, slot_text(id)));
+        else if (offer_in_drain)
+          fail($sformatf("command id %h offered at %0d ps before every command from before the port reset was answered, and not one of the commands that waited when the reset took effect (command %0d after the drain window)%s",
+                         id, cmd_valid_since, taken_after_window, slot_text(id)));
         else if (drain_pending())
           fail($sformatf("command id %h issued at %0d ps before every command from before the port reset was answered (valid since %0d ps)%s",
                          id, now, cmd_valid_since, slot_text(id)));

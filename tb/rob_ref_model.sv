@@ -607,6 +607,11 @@ package rob_ref_pkg;
     function bit read_issued(int channel, int itag, line_t line, bit pre_reset);
       request_rec best;
       int same_line;
+
+      // Leave a read from before the port reset unbound, because its request
+      // was discarded and it may transfer after new requests to its line.
+      if (pre_reset)
+        return 0;
       best = null;
       same_line = 0;
       for (int s = 0; s < 8; s++)
@@ -622,7 +627,7 @@ package rob_ref_pkg;
             best = r;
         end
       if (best == null) begin
-        if (!pre_reset && same_line == 0)
+        if (same_line == 0)
           bench_fail($sformatf("channel %0d got a read of line %h (tag %0d) that no outstanding request asked for",
                                channel, line, itag));
         return 0;
