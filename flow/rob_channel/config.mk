@@ -53,6 +53,8 @@ export CHANNEL_BOUNDARY_HOLD = 20
 # The controller inputs and rst_mc_n keep 100 ps of hold in shift mode, which
 # flat timing needs at FF, where the same buffers delay least (timing_modes.tcl)
 export CHANNEL_SHIFT_MC_HOLD = 100
+# The scan inputs keep 20 ps in shift mode, against the sign-off's extraction
+export CHANNEL_SHIFT_SCAN_HOLD = 20
 export SETUP_SLACK_MARGIN = 10
 
 # Keep slews 10% under the limit, since sign-off extracts the routed wires afresh

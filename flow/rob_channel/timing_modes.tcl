@@ -49,5 +49,15 @@ set shift_lower [expr {$::env(CHANNEL_SHIFT_MC_HOLD) - $::env(HOLD_SLACK_MARGIN)
 set shift_inputs [get_ports -filter "direction == input" {mc_* rst_mc_n}]
 set_input_delay {*}$shift_reference -min -add_delay -$shift_lower $shift_inputs
 puts "timing modes: [llength $shift_inputs] mc_* and rst_mc_n inputs keep $::env(CHANNEL_SHIFT_MC_HOLD) ps of hold in shift mode"
+
+# Ask more hold of the scan inputs in shift mode
+# Each feeds the first flop of its chain, often placed close to the pin. In
+# run r19 the sign-off read -3.5 and -2.0 ps at FF from scan_in[0] and
+# scan_in[1], where the repair had kept its 5 ps margin by its own wire
+# estimate, so these inputs keep more.
+set scan_lower [expr {$::env(CHANNEL_SHIFT_SCAN_HOLD) - $::env(HOLD_SLACK_MARGIN)}]
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$shift_reference -min -add_delay -$scan_lower $scan_inputs
+puts "timing modes: [llength $scan_inputs] scan inputs keep $::env(CHANNEL_SHIFT_SCAN_HOLD) ps of hold in shift mode"
 set_mode func
 puts "timing modes: func and shift, scenes [lmap scene [get_scenes] {get_name $scene}]"
