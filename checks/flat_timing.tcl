@@ -51,6 +51,61 @@ proc worse {a b} {
   return $a
 }
 
+# Check the scan flops in shift mode
+# The constraints drop hold from the registers to the D pins of the SDFH
+# cells in this mode, which is sound only where SE is at 1. Every register
+# with a scan enable must therefore be such a cell with SE at 1.
+if {$mode eq "shift"} {
+  set scan_flops 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "direction == input && lib_pin_name == SE"] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      error "flat: [get_full_name $cell] has a scan enable but is a [get_property $cell ref_name], which the constraints do not select"
+    }
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      error "flat: [get_full_name $pin] is not held at 1 in shift mode"
+    }
+    incr scan_flops
+  }
+  if {$scan_flops == 0} {
+    error "flat: no scan flop found in shift mode"
+  }
+  puts "flat: $scan_flops scan flops, each with SE at 1 in shift mode"
+}
+
+# Group the scan hops in shift mode
+# A hop ends at a flop's SI, at a lockup latch's D (the only latches, DLL
+# cells), at the die's scan_out or at a macro's input other than its
+# clock. Hops into and out of the partitions end inside them, at the same
+# kinds of pin. Every other shift-mode path falls in the class scan.
+if {$mode eq "shift"} {
+  set flops [all_registers -edge_triggered -cells]
+  set lockups [all_registers -level_sensitive -cells]
+  foreach cell $lockups {
+    if {![string match DLL* [get_property $cell ref_name]]} {
+      error "flat: latch [get_full_name $cell] is a [get_property $cell ref_name], no lockup latch"
+    }
+  }
+  set scan_inputs [get_pins -quiet -of_objects $flops -filter "direction == input && lib_pin_name == SI"]
+  set lockup_inputs [get_pins -quiet -of_objects $lockups -filter "direction == input && lib_pin_name == D"]
+  set macro_inputs [get_pins -quiet -of_objects $macros -filter "direction == input && lib_pin_name != clk"]
+  set chain_ends [get_ports -quiet scan_out*]
+  foreach {name pins} [list "scan inputs" $scan_inputs "lockup latch inputs" $lockup_inputs \
+      "macro inputs" $macro_inputs "chain ends" $chain_ends] {
+    if {[llength $pins] == 0} {
+      error "flat: no $name found for the scan hops"
+    }
+  }
+  set hops [concat $scan_inputs $lockup_inputs $macro_inputs $chain_ends]
+  set hop_ends [dict create]
+  foreach pin $hops {
+    dict set hop_ends [get_full_name $pin] 1
+  }
+  group_path -name scan_hops -to $hops
+  puts "flat: scan hops end at [llength $scan_inputs] scan inputs, [llength $lockup_inputs] lockup latches,\
+    [llength $macro_inputs] macro inputs and [llength $chain_ends] chain ends"
+}
+
 # Find the worst path of each class
 # Macro paths count also under their other class, since a path from a
 # partition to a bank pin is both.
@@ -70,7 +125,21 @@ foreach check {setup hold} {
     set macro [worse [worst_path -path_delay $side -from $macros] [worst_path -path_delay $side -to $macros]]
     lappend results [list $check cross $cross] [list $check inside $inside] [list $check top $top] [list $check macro $macro]
   } else {
-    lappend results [list $check scan [worst_path -path_delay $side]]
+    lappend results [list $check hop [worst_path -path_delay $side -path_group scan_hops]]
+    set other {}
+    set hop_count 0
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      if {[dict exists $hop_ends [get_full_name [get_property $end endpoint]]]} {
+        incr hop_count
+      } else {
+        set other [worse $other [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]]]]
+      }
+    }
+    if {$hop_count > 1} {
+      error "flat: $hop_count path groups end their worst $check path on a scan hop, so a hop path left its group"
+    }
+    lappend results [list $check scan $other]
   }
 }
 
@@ -107,8 +176,9 @@ if {$corner eq "TT"} {
     puts "own: FAIL hold_tt_$mode  no hold path was found"
     incr failures
   } else {
-    set slack [lindex $worst 0]
-    puts [format "own: %s hold_tt_%s  %+.1f ps (limit 0), worst of every class" [expr {$slack >= 0 ? "PASS" : "FAIL"}] $mode $slack]
+    lassign $worst slack start end
+    puts [format "own: %s hold_tt_%s  %+.1f ps (limit 0), worst of every class, %s to %s" \
+      [expr {$slack >= 0 ? "PASS" : "FAIL"}] $mode $slack $start $end]
   }
 }
 

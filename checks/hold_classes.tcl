@@ -99,6 +99,7 @@ dict set results partition_to_top [hold_paths -through $partition_outputs]
 dict set results top_to_partition [hold_paths -through $partition_inputs]
 dict set results macro_in [hold_paths -to $macro_inputs]
 dict set results macro_out [hold_paths -from $macros]
+dict set results hops [hold_paths -to [concat $scan_pins $latch_inputs $macro_inputs [get_ports scan_out*]]]
 dict set results scan_hop [hold_paths -to $scan_pins]
 dict set results lockup [join_results [hold_paths -to $latch_inputs] [hold_paths -from $latches]]
 dict set results chain_end [join_results [hold_paths -from [get_ports scan_in*]] [hold_paths -to [get_ports scan_out*]]]
@@ -113,14 +114,19 @@ dict set results inside_top [hold_paths -from $top_registers -to [dict get $data
 
 # Write the classes
 # The constraints cut hold at the chain ends and on the reset ports in
-# func mode, so those two may be empty there. Any other empty class stops
-# the report.
+# func mode, so those two may be empty there. In shift mode they drop hold
+# from the registers to the scan flops' D pins, where the paths between
+# registers of the other classes may all end, so only the scan hops, the
+# macro inputs and the ports must have paths there. Any other empty class
+# stops the report.
 set table [open [file join $out hold_classes_${mode}_$corner.tsv] w]
 set empty {}
+set required [expr {$mode eq "func" ? [dict keys [dict remove $results chain_end resets]] : \
+  {hops scan_hop lockup chain_end macro_in ports resets}}]
 dict for {class result} $results {
   if {$result eq {}} {
     puts "hold_classes: $class has no hold path in $mode mode at $corner"
-    if {!($mode eq "func" && $class in {chain_end resets})} {
+    if {$class in $required} {
       lappend empty $class
     }
     puts $table [join [list $mode $corner $class none {} {} 0] \t]

@@ -10,7 +10,8 @@ CLASSES = [
     ("func", "inside", "Inside a partition"),
     ("func", "top", "Top only"),
     ("func", "macro", "Macro pins"),
-    ("shift", "scan", "Scan shift"),
+    ("shift", "hop", "Scan hops"),
+    ("shift", "scan", "Other shift paths"),
 ]
 
 folder = Path(sys.argv[1])
@@ -38,7 +39,10 @@ for mode in ["func", "shift"]:
 lines = [
     "Worst slack in ps by corner and path class, from flat timing of rob_top with its four",
     "rob_channel copies, each level with its own extracted parasitics. Macro paths also count",
-    "in their other class. Scan shift paths are timed in shift mode, the rest in func mode.",
+    "in their other class. The two shift classes are timed in shift mode, the rest in func mode.",
+    "Scan hops end at a flop's SI, a lockup latch, a chain's scan_out or a macro input, and",
+    "the other shift paths are the rest, such as those from the ports to the scan flops' D pins.",
+    "Hold from the registers to those D pins is dropped in shift mode.",
     "",
 ]
 for check in ["hold", "setup"]:

@@ -18,7 +18,8 @@ PATH_CLASSES = [
     ("top_to_partition", "Top to partition"),
     ("macro_in", "Into the macros"),
     ("macro_out", "Out of the macros"),
-    ("scan_hop", "Scan hops"),
+    ("hops", "Scan hops"),
+    ("scan_hop", "Into scan inputs"),
     ("lockup", "Lockup latches"),
     ("chain_end", "Chain ends"),
     ("ports", "Ports"),
@@ -292,15 +293,19 @@ lines += [
     "and scan pins;",
     "- into and out of the macros: paths to the data pins of the four ``fakeram7_64x256`` banks and the "
     "``fakeregfile_128x64`` tag table, and paths from their outputs;",
-    "- scan hops, lockup latches and chain ends: paths to the scan inputs of the flops, into and out of the "
-    "``DLLx1`` lockup latches, and from ``scan_in`` and to ``scan_out``;",
+    "- scan hops: every path that ends at a flop's scan input, a lockup latch, a ``scan_out`` port or a macro "
+    "input, as the own check of flat timing counts them;",
+    "- into scan inputs, lockup latches and chain ends: the scan hops split by kind, that is paths to the scan "
+    "inputs of the flops, into and out of the ``DLLx1`` lockup latches, and from ``scan_in`` and to ``scan_out``;",
     "- ports: paths from and to the ``host_*``, ``wb_*``, ``mcK_*`` and ``ring_*`` ports, with the reset "
     "ports on a row of their own;",
     "- inside the partitions and inside the top: paths from a level's registers to the data inputs of the same "
     "level's flops.",
     "",
     "The constraints cut hold from ``scan_in``, to ``scan_out`` and from the reset ports in func mode, so "
-    "those rows read none there.",
+    "those rows read none there. In shift mode they drop hold from the registers to the scan flops' D pins, "
+    "which the flops do not sample while ``scan_enable`` is 1, so a class whose paths all run from a register "
+    "to such a pin reads none in that mode. Paths from the ports keep their hold.",
     "",
 ]
 for mode in MODES:

@@ -39,6 +39,7 @@ ci: ci-tools
 	  signoff run signoff/rob_top.toml --only $(CI_TOP_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/top_function)
 	$(call ci_step,function of rob_channel,\
 	  signoff run signoff/rob_channel.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/channel_function)
+	$(call ci_step,own checks on their bad inputs,$(CI_MAKE) signoff-bad-inputs SIGNOFF_OWN=$(CI_OUT)/own)
 	$(call ci_step,layout of rob_channel through global placement,$(CI_MAKE) layout-ci)
 	$(call ci_step,equivalence of the placed rob_channel,$(CI_MAKE) equiv-channel EQUIV_NETLIST=$(CI_GPL).v)
 	$(call ci_step,early constraints of rob_channel,\

@@ -360,3 +360,24 @@ full buffer that these invariants do not exclude, and in which the free clock
 of the multiclock model stays low until its last step. Whether the real
 crossing and the completion's reads allow the reuse is still undecided, and no
 test reaches it.
+
+Open items of the sign-off
+--------------------------
+
+``make signoff`` ends with a summary (``build/signoff/own/summary.txt``), which fails on a failed step and
+on every own check that missed unless ``signoff/pending`` lists the miss. Rows whose key holds a colon
+(``rob_top:parasitics``) answer items of the sign-off command and are matched by their key. Every other row
+answers an own check, in this form::
+
+    KEY  FIGURE UNIT  START to END  REASON
+
+The figure is the one that the check prints (``-3.4 ps``, ``10.52 %``), or ``none`` for a step that failed
+without an own line, and ``no path`` stands in for the path where the check names none. For example::
+
+    flat_hold_ff_hop  -3.4 ps  u_a.q_reg/CLK to u_channel1/u_b.q_reg/SI  the reason, with the runs tried
+
+A listed miss fails the summary when the run reads more than 0.5 ps worse than its row (further past the
+check's limit), or worse at all in another unit, or on another path. A row that cannot be read fails it too,
+and so does a row under which the check passed, since the row must then be removed. ``make
+signoff-bad-inputs`` runs the summary on the rows of ``tests/cases/summary_pending``, which must fail for a
+row that lists a smaller miss or another path.

@@ -13,6 +13,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
 .PHONY: signoff signoff-channel signoff-top signoff-own
 .PHONY: signoff-start signoff-channel-steps signoff-top-steps signoff-own-steps signoff-summary
+.PHONY: signoff-bad-inputs
 
 # One step: $(call signoff_step,KEY,KIND,COMMAND)
 # A step that fails is recorded and the run goes on, so that the summary
@@ -74,6 +75,7 @@ OWN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 own_corner_libs = $(filter-out %_250407.lib.gz,\
   $(foreach vt,RVT LVT SLVT,$(wildcard $(OWN_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
   $(OWN_LIB_DIR)/fakeram7_64x256.lib $(OWN_LIB_DIR)/fakeregfile_128x64.lib
+OWN_ALL_LIBS = $(sort $(foreach corner,SS TT FF,$(call own_corner_libs,$(corner))))
 OWN_CHANNEL_NETLIST ?= $(SIGNOFF_OUT)/rob_channel/layout/final.v
 OWN_TOP_NETLIST ?= $(SIGNOFF_OUT)/rob_top/layout/final.v
 OWN_CHANNEL_PARASITICS ?= $(SIGNOFF_OUT)/rob_channel/parasitics
@@ -106,6 +108,8 @@ signoff-own-steps:
 	$(call signoff_step,flat_shift_TT,own,$(call own_flat,shift,TT))
 	$(call signoff_step,flat_shift_FF,own,$(call own_flat,shift,FF))
 	$(call signoff_step,hold_report,own,python3 checks/hold_report.py $(SIGNOFF_OWN) $(SIGNOFF_OWN)/hold_report.txt)
+	$(call signoff_step,scan_flop_function,own,python3 checks/scan_flop_function.py \
+	  --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_CHANNEL_NETLIST) $(OWN_ALL_LIBS))
 	$(call signoff_step,hold_classes,build,$(SIGNOFF_MAKE) -j2 hold-report HOLD_RUN=$(SIGNOFF_RUN) HOLD_OUT=$(SIGNOFF_OWN)/hold_classes)
 	$(call signoff_step,final_defs,build,\
 	  LAYOUT_DB=$(OWN_CHANNEL_DB) LAYOUT_DEF=$(OWN_CHANNEL_DEF) $(LAYOUT_RUN) $(LAYOUT_FLOW_DIR)/write_def.tcl && \
@@ -122,3 +126,26 @@ signoff-own-steps:
 	  SCAN_CHAIN_REPORTS="$(CHANNEL_RESULTS)/scan_chains.txt $(TOP_RESULTS)/scan_chains.txt")
 	$(call signoff_step,reset_x,own,$(SIGNOFF_MAKE) reset-x-check RESET_DIR=$(SIGNOFF_OWN)/reset_x \
 	  RESET_TOP_NETLIST=$(TOP_RESULTS)/6_final.v RESET_CHANNEL_NETLIST=$(CHANNEL_RESULTS)/6_final.v)
+
+# Bad inputs of the own scripts
+# Each script must fail on its case in tests/cases, and for the reason
+# named here: a scan flop whose next state needs D in shift, and pending
+# rows that list a smaller miss or another path than the run's.
+SIGNOFF_BAD = $(SIGNOFF_OWN)/bad_inputs
+SUMMARY_CASE = $(ROOT)/tests/cases/summary_pending
+signoff-bad-inputs:
+	@mkdir -p $(SIGNOFF_BAD)
+	@cd $(ROOT) && ! python3 checks/scan_flop_function.py tests/cases/scan_flop_d_in_shift.lib > $(SIGNOFF_BAD)/scan_flop.log
+	@grep -q "^own: FAIL scan_flop_function .* depends on D with SE at 1" $(SIGNOFF_BAD)/scan_flop.log \
+	  || { cat $(SIGNOFF_BAD)/scan_flop.log; echo "signoff: the scan flop case did not fail on D"; exit 1; }
+	@echo "signoff: scan_flop_function fails on a next state that needs D in shift, as it must"
+	@python3 $(ROOT)/checks/summary.py $(SUMMARY_CASE)/steps.tsv $(SUMMARY_CASE)/logs $(SUMMARY_CASE)/listed.pending \
+	  $(SIGNOFF_BAD)/listed.txt > /dev/null || { cat $(SIGNOFF_BAD)/listed.txt; echo "signoff: the listed case failed"; exit 1; }
+	@for case in worse:"WORSE THAN LISTED" other_path:"OTHER PATH" worse_share:"WORSE THAN LISTED"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  ! python3 $(ROOT)/checks/summary.py $(SUMMARY_CASE)/steps.tsv $(SUMMARY_CASE)/logs $(SUMMARY_CASE)/$$name.pending \
+	    $(SIGNOFF_BAD)/$$name.txt > /dev/null || { echo "signoff: the summary passed the case $$name"; exit 1; }; \
+	  grep -q "\[$$reason" $(SIGNOFF_BAD)/$$name.txt && grep -q "^make signoff: FAIL" $(SIGNOFF_BAD)/$$name.txt \
+	    || { cat $(SIGNOFF_BAD)/$$name.txt; echo "signoff: the case $$name failed for another reason"; exit 1; }; \
+	  echo "signoff: the summary fails on $$name ($$reason), as it must"; \
+	done
