@@ -50,7 +50,7 @@ export CHANNEL_FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # since a 20 ps margin on every scan hop took over 7,000 hold buffers.
 export HOLD_SLACK_MARGIN = 5
 export CHANNEL_BOUNDARY_HOLD = 20
-# The controller inputs and rst_mc_n keep 100 ps of hold in shift mode, which
+# The controller inputs and the resets keep 100 ps of hold in shift mode, which
 # flat timing needs at FF, where the same buffers delay least (timing_modes.tcl)
 export CHANNEL_SHIFT_MC_HOLD = 100
 # The scan inputs keep 20 ps in shift mode, against the sign-off's extraction

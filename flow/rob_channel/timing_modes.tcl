@@ -31,7 +31,7 @@ read_sdc $::env(CHANNEL_FLOW_SDC)
 unset ::SDC_MODE
 set_propagated_clock [all_clocks]
 
-# Ask more hold of the controller-side inputs in shift mode
+# Ask more hold of the controller-side inputs and the resets in shift mode
 # At the top the die's mcK_* and rst_mcK_n pins lie on these pins, and their
 # shift-mode budget counts from the top's registers, whose reference comes
 # well ahead of this partition's clk_mc half: the top's root clock mux and
@@ -40,15 +40,17 @@ set_propagated_clock [all_clocks]
 # and -62.1 ps at SS and FF on the mc_* inputs where the partition alone
 # read +78.1 and +22.8 ps, 115 and 85 ps apart; in run r12a, with only the
 # mc_* inputs so kept, rst_mc_n's paths to the first stages of both its
-# synchronizers read -30.1 ps at FF. The buffers go in here, since the die
-# pins lie on the partition's pins and the top has no room for them. As
-# with the boundary paths in func mode, the minimum delays are lowered in
-# this session only.
+# synchronizers read -30.1 ps at FF. In run r20 rst_ring_n's path to the
+# first stage of its synchronizer read -9.2 ps at FF, so the other two
+# resets, which reach the partition from the die's pins too, are kept alike.
+# The buffers go in here, since the die pins lie on the partition's pins and
+# the top has no room for them. As with the boundary paths in func mode, the
+# minimum delays are lowered in this session only.
 set shift_reference [at_mean_arrival scan_clk]
 set shift_lower [expr {$::env(CHANNEL_SHIFT_MC_HOLD) - $::env(HOLD_SLACK_MARGIN)}]
-set shift_inputs [get_ports -filter "direction == input" {mc_* rst_mc_n}]
+set shift_inputs [get_ports -filter "direction == input" {mc_* rst_*}]
 set_input_delay {*}$shift_reference -min -add_delay -$shift_lower $shift_inputs
-puts "timing modes: [llength $shift_inputs] mc_* and rst_mc_n inputs keep $::env(CHANNEL_SHIFT_MC_HOLD) ps of hold in shift mode"
+puts "timing modes: [llength $shift_inputs] mc_* and rst_* inputs keep $::env(CHANNEL_SHIFT_MC_HOLD) ps of hold in shift mode"
 
 # Ask more hold of the scan inputs in shift mode
 # Each feeds the first flop of its chain, often placed close to the pin. In
