@@ -45,13 +45,15 @@ SIM_SEED=n``.
    * - ``test=protocol``
      - the cases of the protocol models on channel 0, and then those of ``test=atomic_reset``
    * - ``test=read_starve``
-     - reads of a line that is written back every 14 cycles, waiting behind older writebacks, parked, in the cycle of a writeback and behind a held atomic, each of which must complete within a bound of the last acknowledge that it has to see
+     - reads of a line that is written back every 14 cycles, waiting behind older writebacks, parked, in the cycle of a writeback and behind a held atomic, each of which must complete within a bound of the last acknowledge that it has to see, then reads behind two writebacks of their line acknowledged in either order, with the line's older entry placed at each tracker entry
    * - ``test=atomic_reset``
      - atomics whose write data is held back, or whose write is taken but not acknowledged, when their channel is reset, which must complete with an error (not a run of its own)
 
 The reference model also fails an atomic that completed without error if its
 write had not reached memory, or had not been acknowledged, when a reset of
-its channel took effect.
+its channel took effect, and a line READ that reaches its controller while a
+writeback to its line, accepted no later than the read, is not yet
+acknowledged.
 The controller models fail a command or write-data beat that changes before
 it transfers, and after a port reset they take as commands from before it only
 the first two that are offered without a gap from four ``clk_mc`` cycles after
@@ -221,29 +223,31 @@ with the ``abc`` engines, which can hang on a long temporary path.
        flush branch accepts tag 73, with the invariants of the mutant check
      - smtbmc, k-induction, depth 6
      - proved
-     - 297 s
+     - 117 s
    * - ``tag_park``, ``pdr``
      - The same without the invariants
      - abc pdr
-     - undecided (stopped at the time limit, PDR at frame 11)
+     - undecided (stopped at the time limit, PDR at frame 11), on the RTL
+       before the tracker kept each line's entries in order; not run since
      - 30 min
    * - ``tag_park``, ``refuted``
      - The same for tag 0 with the line completion rule left out, which is
        false
      - smtbmc
      - counterexample at step 23, as it must
-     - 194 s
+     - 58 s
    * - ``tag_park``, ``reach``
      - Under the rules, tag 0 parks, and tag 0 is accepted in a flush of its
        channel while it is not live
      - smtbmc, cover
      - reached at steps 17 and 9
-     - 55 s
+     - 21 s
 
 Every input of the scheduler is free in these proofs (``checks`` is held at
 0, so that its own assertions stay out), so what holds there holds in the
 partition. In ``tag_park`` the inputs that the four modules take from the
-rest of the top are free as well, except the free and line completion inputs,
+rest of the top are free as well (the tracker's held and due entry masks
+among them), except the free and line completion inputs,
 which keep the rules given under the mutant check. ``checks`` and
 ``scan_enable`` are held at 0 there, so the result holds in ``rob_top``
 wherever the rules hold.

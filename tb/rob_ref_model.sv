@@ -224,6 +224,7 @@ package rob_ref_pkg;
     bit         skipped;
     bit         acked;
     bit         open;
+    bit         discarded;
     longint     ack_ps;
   endclass
 
@@ -634,7 +635,27 @@ package rob_ref_pkg;
       end
       best.itag = itag;
       itag_map[channel][itag] = best;
+      check_read_after_acks(best);
       return 1;
+    endfunction
+
+    // Fail a read that reaches its controller while a writeback to its line,
+    // accepted in its cycle or earlier, is still unacknowledged. The oldest
+    // unissued read of the line stands for the one issued, because any other
+    // was accepted later and would have to wait for the same writebacks.
+    function void check_read_after_acks(request_rec r);
+      line_hist h;
+      h = hist(r.line);
+      foreach (h.writebacks[i]) begin
+        wb_rec w;
+        w = h.writebacks[i];
+        if (w.accept_edge > r.accept_edge || w.acked || w.risky || w.discarded)
+          continue;
+        bench_fail($sformatf("%s reached channel %0d while writeback %0d to its line (accepted at edge %0d%s) was not acknowledged",
+                             r.describe(), r.channel, w.seq, w.accept_edge,
+                             w.version >= 0 ? ", written" : ""));
+        return;
+      end
     endfunction
 
     function void read_answered(int channel, int itag, longint beat_ps);
@@ -867,6 +888,7 @@ package rob_ref_pkg;
       foreach (writebacks[i]) begin
         if (writebacks[i].version < 0)
           writebacks[i].risky = 1;
+        writebacks[i].discarded = 1;
         close_writeback(writebacks[i]);
       end
       for (int k = 0; k < 4; k++)

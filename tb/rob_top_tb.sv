@@ -2990,6 +2990,103 @@ module rob_top_tb;
     stream_summary(line, start);
   endtask
 
+  // Check that a writeback took the lowest free tracker entry
+  function automatic void expect_entry(mc_command write, int entry, string what);
+    if (int'(write.id[3:0]) != entry)
+      bench_fail($sformatf("%s of line %h took tracker entry %0d, not the lowest free entry %0d",
+                           what, write.line, write.id[3:0], entry));
+  endfunction
+
+  // Read behind two writebacks of its line, acknowledged in either order
+  // Writebacks of other lines hold the entries below the youngest entry of the
+  // line. The second writeback of the line then takes the entry above it, and
+  // is acknowledged last, or takes entry 0 once that is freed, and is
+  // acknowledged first. Either way the read must wait for both acknowledges.
+  task automatic read_behind_chained_writebacks(int youngest, bit below);
+    int         channel;
+    line_t      line;
+    line_t      fillers [$];
+    mc_command  filler_writes [$];
+    mc_command  first;
+    mc_command  second;
+    mc_command  early;
+    mc_command  late;
+    int         seq;
+    int         waited;
+    request_rec read;
+    wb_rec      second_wb;
+    channel = youngest % 4;
+    line = random_line(channel);
+    hold_all(1'b0, 1'b1);
+
+    // Fill the entries below the youngest
+    for (int e = 0; e < youngest; e++) begin
+      fillers.push_back(random_line(e % 4));
+      send_writeback(fillers[e], random_data());
+    end
+    send_writeback(line, random_data());
+    for (int e = 0; e < youngest; e++) begin
+      mc_command write;
+      wait_write_done(e % 4, fillers[e], write);
+      expect_entry(write, e, "filler writeback");
+      filler_writes.push_back(write);
+    end
+    wait_write_done(channel, line, first);
+    expect_entry(first, youngest, "first writeback");
+
+    // Free entry 0 for the second writeback
+    if (below) begin
+      filler_writes[0].ready_ps = now_ps();
+      while (filler_writes[0].writeback == null || !filler_writes[0].writeback.acked)
+        @(posedge clk_port);
+      wait_cycles(20);
+    end
+
+    // Send the second writeback and the read
+    send_writeback(line, random_data());
+    waited = 0;
+    second = controllers[channel].find_ack(line, first);
+    while (second == null) begin
+      @(posedge clk_mc[channel]);
+      waited++;
+      if (waited > 400)
+        bench_fail($sformatf("second write of line %h never completed on channel %0d", line, channel));
+      second = controllers[channel].find_ack(line, first);
+    end
+    expect_entry(second, below ? 0 : youngest + 1, "second writeback");
+    second_wb = model.hist(line).writebacks[$];
+    seq = model.next_seq;
+    send_read(line, youngest % 8);
+    accepted_request(seq, read);
+    watch_read(read, read.accept_edge);
+    wait_cycles(20);
+
+    // Acknowledge the two writebacks apart
+    early = below ? second : first;
+    late = below ? first : second;
+    early.ready_ps = now_ps();
+    late.ready_ps = now_ps() + 40 * MC_PERIOD_PS;
+    waited = 0;
+    while (read.finish_edge < 0) begin
+      @(posedge clk_port);
+      waited++;
+      if (waited > 600) begin
+        dump_state();
+        bench_fail($sformatf("read of line %h behind entries %0d and %0d not complete 600 cycles after the first acknowledge",
+                             line, first.id[3:0], second.id[3:0]));
+      end
+    end
+    bench_note($sformatf("  entries %0d and %0d, %s acknowledged first: read accepted at edge %0d, complete at edge %0d, last acknowledge near edge %0d",
+                         first.id[3:0], second.id[3:0], below ? "second" : "first", read.accept_edge, read.finish_edge,
+                         port_edge_at(late.writeback.ack_ps)));
+    release_all(now_ps());
+    wait_quiet(2000, "read behind chained writebacks");
+    expect_data_from(read, second_wb, "read behind chained writebacks");
+
+    // Let the last releases reach the tracker
+    wait_cycles(20);
+  endtask
+
   task automatic test_read_starve();
     set_controllers(100, 100, 2, 6, 24, 24, 0);
     fork
@@ -3014,6 +3111,14 @@ module rob_top_tb;
 
     bench_note("stream while the read waits behind a held atomic");
     starve_behind_atomic(0);
+
+    bench_note("reads behind two writebacks of their line acknowledged in either order, youngest entry 0 to 15");
+    for (int youngest = 0; youngest < 16; youngest++) begin
+      if (youngest < 15)
+        read_behind_chained_writebacks(youngest, 1'b0);
+      if (youngest > 0)
+        read_behind_chained_writebacks(youngest, 1'b1);
+    end
 
     bench_note($sformatf("largest wait after the last acknowledge: %0d cycles of %0d", starve_worst, STARVE_BOUND));
   endtask
