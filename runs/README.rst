@@ -343,3 +343,30 @@ corner.
      - 4 on 4 gcell edges
      - 0 judged, 0 router violations
      - 12,290 (76,502 cells)
+   * - r19
+     - both levels, the read and atomic fixes, the shift-mode D-pin exception (``8ccbae4``, ``make signoff`` in a working tree)
+     - GDS; partition SIGNOFF FAIL on slack alone (shift hold at FF -3.5 ps from ``scan_in[0]``); top SIGNOFF FAIL on ``levels`` alone (the partition's verdict), parasitics and electrical open under their tool rows
+     - +130.7 (partition); +25.3 (top)
+     - 0
+     - -3.5 (partition, shift, FF); +17.3 (top, FF)
+     - 96 on 91 gcell edges
+     - 0 judged, 0 router violations
+     - 12,958 (83,801 cells)
+   * - r20
+     - both levels, scan inputs kept at 20 ps, the scan-hop class (``41446d1``, ``make signoff`` from a clean clone)
+     - GDS; partition SIGNOFF PASS; top SIGNOFF OPEN (parasitics and electrical open under their tool rows); own checks: flat shift hold at FF missed
+     - +130.4 (partition); +32.9 (top)
+     - 0
+     - +13.5 (top, FF); flat shift -9.2 (FF, ``rst_ring_n`` into ``u_channel0/u_ring_reset.meta``)
+     - 18 on 18 gcell edges
+     - 0 judged, 0 router violations
+     - 12,283 (74,685 cells)
+   * - r21
+     - both levels, the resets kept at 100 ps in shift mode (``c661f6d``, ``make signoff`` from a clean clone), release 1.2
+     - GDS; partition SIGNOFF PASS; top SIGNOFF OPEN (parasitics and electrical open under their tool rows); every own check passed
+     - +129.9 (partition); +21.2 (top)
+     - 0
+     - +4.4 (partition, FF); +18.8 (top, FF); flat +5.2 (FF)
+     - 33 on 33 gcell edges
+     - 0 judged, 0 router violations
+     - 12,524 (78,630 cells)
