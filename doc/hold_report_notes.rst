@@ -76,3 +76,13 @@ by the partitions' tap (the ``clk_port`` half 12 ps after the top's mean at
 SS, 24 ps at FF), by the memories' tap lead against their 50 ps hold (+23.1
 ps into the macros at FF) and by the 25 ps that repair keeps on the die's
 ports.
+
+Since run r19 the constraints drop hold in shift mode on the paths from every
+register to a scan flop's D input, for the reason given above: with
+``scan_enable`` at 1 the flop takes SI. The kit's ``SDFHx1`` view still
+carries one hold arc on D without a condition, which is why the timer had
+checked these paths at all (``doc/constraints.rst``). Paths from the die's
+and the partitions' ports to D inputs keep their check, so the pads on the
+die's inputs stay. Flat timing now reports the scan hops (SI inputs,
+lockup latches, chain ends and macro pins) as a class of their own, and the
+document "Hold by path class" gives them a row.

@@ -78,12 +78,16 @@ The bars are 26 of 30 and 14 of 20 at each level.
    * - Level
      - Run r07
      - Run r09
+     - Run r21, and ``9dda751`` at the top
    * - ``rob_top``
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20 (survivor 98)
+     - 29 of 30, 19 of 20 (survivors 29 and 98); at ``9dda751`` 30 of 30,
+       19 of 20 (survivor 98)
    * - ``rob_channel``
      - 28 of 30, 20 of 20
      - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
 
 Survivors are answered with a better test where a port sequence can reach
 them, and with a proof where none can. The table lists every survivor of
@@ -91,6 +95,8 @@ run r07 and of the checks run while the tests were written. Those ran on an
 RTL in which the partitions' ``scan_clk`` took the port clock, and the
 top's draw follows each expression's text, so its mutant 19 was new there.
 That change was taken back before r09, whose draw differs from r07's at most where ``rob_return_crossbar`` changed.
+The read fix changed the text of ``rob_tracker`` and ``rob_tag_state``, so
+the top's draw of run r21 holds mutant 29 there.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +122,14 @@ That change was taken back before r09, whose draw differs from r07's at most whe
      - The buffer is issued only when it holds four beats, and it stays full
        until its burst is sent, so the term is redundant. The proof
        ``scheduler_buffer`` shows it for any inputs of the scheduler.
+   * - ``rob_top`` 29 (draw of the read fix)
+     - ``entry_valid[5]`` stuck at 0 in ``line_tail`` of ``rob_tracker``, so
+       a new writeback is not chained behind entry 5 of its line
+     - caught by ``test=read_starve``
+     - No check looked at when a READ reaches its controller. The reference
+       model now fails a READ that reaches it while an older writeback to its
+       line is unacknowledged, and the run places the line's older entry at
+       each of the 16 entries with the two acknowledges in either order.
    * - ``rob_top`` 98
      - ``!hit`` left out of the flush branch of ``parked`` in
        ``rob_tag_state``
