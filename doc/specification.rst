@@ -192,6 +192,14 @@ completed before it became head is never missed, whichever tag it follows.
 
 ``rob_completion`` picks a ready stream by round robin, pops its head and
 gives the line a slot of its read-ahead buffer (two lines, four half-lines).
+Streams whose head line is settled are picked first, and the others only when
+no settled stream is ready. A line is settled when both its halves have been
+written to their banks, when its single half (an atomic's) has been written,
+or when it completes with an error. The flag is looked up together with the
+decoded head, from the written flags of the cycle before. A line that is
+still in a return buffer can wait several turns for its bank, and would hold
+a read-ahead slot all that time.
+
 Two fetchers, one for each half, then fill the slot:
 
 - A half that has been written (its bank port register has held it) is read

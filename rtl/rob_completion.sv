@@ -64,6 +64,11 @@ module rob_completion (
   logic [7:0]             ready;
   logic [7:0][7:0]        ahead;
   logic [27:0]            order;
+  logic [127:0]           line_settled;
+  logic [7:0]             head_settled;
+  logic [7:0]             settled;
+  logic [7:0]             ready_onehot;
+  logic [7:0]             settled_onehot;
   logic [7:0]             grant_onehot;
   logic [2:0]             grant_stream;
   logic [6:0]             grant_tag;
@@ -253,11 +258,30 @@ module rob_completion (
     end
   end
 
-  // Pick the first ready stream in that order
+  // Mark the lines whose halves are all in their banks, or that need no fetch
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      grant_onehot[s] = ready[s] & ~|(ready & ahead[s]);
+    for (int t = 0; t < 128; t++) begin
+      line_settled[t] = tag_error[t] | (half_written[0][t] & (half_written[1][t] | tag_single[t]));
     end
+  end
+
+  // Look up each shown head with its decoded copy
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      head_settled[s] <= line_settled[head_tag[s]];
+    end
+  end
+
+  // Pick the first ready stream in that order, streams with a settled head first
+  // A line still in a return buffer can wait several turns for its bank and would hold a read-ahead slot
+  // all that time. Both picks are made side by side, so only the final select is added to the grant.
+  always_comb begin
+    settled = ready & head_settled;
+    for (int s = 0; s < 8; s++) begin
+      ready_onehot[s]   = ready[s] & ~|(ready & ahead[s]);
+      settled_onehot[s] = settled[s] & ~|(settled & ahead[s]);
+    end
+    grant_onehot = (|settled) ? settled_onehot : ready_onehot;
     grant_stream = '0;
     grant_tag    = '0;
     grant_low    = '0;
