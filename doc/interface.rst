@@ -195,8 +195,9 @@ its place in its stream's order.
 The request stage is also held while its request waits for room in its
 channel's command queue. A controller that takes no commands therefore stops
 requests to every channel. With ``mcK_cmd_ready`` held low, 21 READs to
-channel ``K`` are accepted (fewer when atomics are among them), and then no
-request to any channel is accepted for as long as ``K`` takes no command.
+channel ``K`` are accepted, or 17 atomics, or between 17 and 21 requests of a
+mix of both, depending on where the atomics fall. Then no request to any
+channel is accepted for as long as ``K`` takes no command.
 Only one atomic at a time passes from the input registers to its channel's
 command queue, which takes at least three cycles. When atomics follow one another
 closely, ``host_req_ready`` therefore falls for one to three cycles after

@@ -244,10 +244,12 @@ edges from the edge that takes its last beat into the top:
    * - 5
      - first completion beat valid at the port
 
-Half 1 of such a read is usually still in its return buffer at edge 2. It
-reaches its bank's port register at the latest three cycles after edge 1 and
-is taken from there, in time for the second beat at edge 6 or 7. The bound is
-seven edges, so two edges are spare.
+Half 1 of such a read is usually still in its return buffer at edge 2 and is
+taken from its bank's port register once it gets there. If it misses its
+partition's turn at its bank in the cycle after half 0 is written at edge 1,
+it reaches the port register at the partition's next turn there, at edge 6,
+and the first completion beat is valid at edge 7. That meets the bound of
+seven edges with no edge spare.
 
 Atomics
 ~~~~~~~
