@@ -23,7 +23,7 @@ SIM_SEED=n``.
    * - Run
      - What it drives
    * - ``test=workload``
-     - the throughput figure over 10,000 reads after 1,000 of warm-up, the head-latency figure over isolated reads with and without idle cycles between their read beats, then mixed traffic with writebacks and parked reads
+     - the throughput figure over six starts of 10,000 reads after 1,000 of warm-up, with streams taken in turn and drawn at random, the head-latency figure over isolated reads with and without idle cycles between their read beats, then mixed traffic with writebacks and parked reads
    * - ``test=hazards``
      - acknowledges swept across a read's search, four acknowledges in one cycle, two writebacks to one line, a full tracker and reads parked on every tag
    * - ``test=atomics``
@@ -58,6 +58,35 @@ The controller models fail a command or write-data beat that changes before
 it transfers, and after a port reset they take as commands from before it only
 the first two that are offered without a gap from four ``clk_mc`` cycles after
 the pin falls, besides the writes of atomics that had started.
+
+Performance figures
+-------------------
+
+The ``test=workload`` run measures ``port_cycles_per_line`` over six
+starts, each begun with the block quiet. In each start the host offers a
+READ to a random line in every ``clk_port`` cycle and takes every completion
+beat at once, so all 128 tags stay in use. Every controller is always ready
+and gives the first read beat 8 to 16 ``clk_mc`` cycles after the command,
+with the four beats back to back. Among the reads whose latency has passed,
+the oldest is answered first. The first start sends READ ``i`` on stream
+``i mod 8``, and in the other five each READ's stream is drawn uniformly and
+independently. A start's figure is the number of ``clk_port`` cycles from
+the 1,000th to the 11,000th completion, divided by 10,000. The run prints
+every start's cycles, prints the largest figure as ``FIGURE
+port_cycles_per_line``, rounded up in the sixth decimal, and fails when any
+start takes more than 20,000 cycles.
+
+``head_latency_cycles`` is the largest latency that the reference model
+measures in the whole run. The run aims at it with isolated READs, each at
+the head of its stream with nothing else outstanding and the host ready.
+The first 48 are answered 3 to 29 ``clk_mc`` cycles after the command, and
+the next 120 are answered 1 to 3 cycles after it. In every second read of the
+first group, and in one in four of the second, chosen at random, the
+controller leaves each ``clk_mc`` cycle idle with a chance of one half until
+the last read beat has gone. Otherwise the four beats come back to back. After each read the run
+waits a random number of ``clk_port`` cycles, so the phase of ``clk_mcK``
+against ``clk_port`` changes from one read to the next. The run prints the
+count of reads at each latency.
 
 Mutant check
 ------------
@@ -272,9 +301,10 @@ Return buffer reuse when full
 When all four entries of a partition's return buffer hold half-lines,
 ``rob_return_crossbar`` loads an arriving half-line into the entry that
 leaves in that cycle. Since a retried completion read may win over an owner
-that holds two half-lines, the ``test=workload`` run fills a buffer, in two
-to seven cycles with each of seeds 1 to 6, but never in a cycle in which a
-half-line arrives. So the branch is entered, while the reuse itself has not
+that holds two half-lines, the ``test=workload`` run fills a buffer, in 17
+to 33 partition-cycles with each of seeds 1 to 6 (counted by a monitor that
+is not part of the bench), but never in a cycle in which a half-line
+arrives. So the branch is entered, while the reuse itself has not
 been seen, and the overflow assertion, which fires when a half-line arrives
 at a full buffer from which nothing leaves, has never fired.
 

@@ -207,6 +207,9 @@ module rob_top_tb;
   bit       shifting = 1'b0;
   longint   watchdog_ns = 60000;
 
+  // Each throughput start of the workload run takes about 21 us
+  localparam longint WORKLOAD_WATCHDOG_NS = 200000;
+
   typedef struct {
     int        opcode;
     bit [45:0] addr;
@@ -289,6 +292,16 @@ module rob_top_tb;
   // Reads in the throughput window
   localparam longint THROUGHPUT_WINDOW = 10000;
   localparam int     THROUGHPUT_WARM_UP = 1000;
+
+  // Throughput starts with streams drawn at random, after the one with streams in turn
+  localparam int THROUGHPUT_RANDOM_STARTS = 5;
+
+  // clk_mc cycles from a read command to its first read beat in the throughput phase
+  localparam int THROUGHPUT_READ_LATENCY_MIN = 8;
+  localparam int THROUGHPUT_READ_LATENCY_MAX = 16;
+
+  // Isolated reads answered 1 to 3 clk_mc cycles after their command
+  localparam int HEAD_READS = 120;
 
   // ------------------------------------------------------------------
   // Clocks
@@ -1092,32 +1105,70 @@ module rob_top_tb;
   // ------------------------------------------------------------------
   // Run: workload
 
+  // Cycles per line printed from integers and rounded up in the sixth
+  // decimal, so that a figure above its limit never prints at the limit
+  function automatic string cycles_per_line(longint cycles);
+    return $sformatf("%0d.%06d", cycles / THROUGHPUT_WINDOW,
+                     ((cycles % THROUGHPUT_WINDOW) * 1000000 + THROUGHPUT_WINDOW - 1) / THROUGHPUT_WINDOW);
+  endfunction
+
+  // Run one start of the throughput measurement and return its window in clk_port cycles
+  task automatic throughput_start(int start, bit random_streams, output longint window_cycles);
+    string streams;
+    streams = random_streams ? "streams at random" : "streams in turn";
+    wait_quiet(4000, $sformatf("throughput start %0d", start));
+
+    // Fill the host queue past the window so that every tag stays in use
+    model.group_done_edges.delete();
+    model.group = 1;
+    for (int i = 0; i < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 400; i++)
+      send_read(any_line(), random_streams ? $urandom_range(7, 0) : i % 8);
+    wait_quiet(40000, $sformatf("throughput start %0d", start));
+    model.group = 0;
+    if (model.group_done_edges.size() < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 300)
+      bench_fail($sformatf("throughput start %0d completed too few reads", start));
+
+    // Measure between the 1,000th and the 11,000th completion
+    window_cycles = model.group_done_edges[THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW] -
+                    model.group_done_edges[THROUGHPUT_WARM_UP];
+    bench_note($sformatf("throughput start %0d (%s): %0d reads in %0d clk_port cycles, %s per line",
+                         start, streams, THROUGHPUT_WINDOW, window_cycles, cycles_per_line(window_cycles)));
+  endtask
+
   task automatic test_workload();
     traffic_t mixed;
     longint   window_cycles;
+    longint   worst_cycles;
+    string    over_limit;
     int       isolated_max;
-    longint   first;
-    longint   last;
+    int       head_max;
+    int       hist_before[32];
+    bit       gap_reads[$];
 
     model.measure_latency = 1;
 
     // R4: throughput with requests waiting on every stream and completions taken at once
     bench_note("R4 throughput phase");
-    set_controllers(100, 100, 6, 16, 2, 8, 0);
+    // A controller model drives a read's first beat at the edge at which its
+    // latency ends, and the block takes it one edge later, so the model's
+    // latencies are one cycle short of the command-to-beat time.
+    set_controllers(100, 100, THROUGHPUT_READ_LATENCY_MIN - 1, THROUGHPUT_READ_LATENCY_MAX - 1, 2, 8, 0);
+    // Answer the oldest read whose latency has passed, not a random one
+    for (int k = 0; k < 4; k++)
+      controllers[k].oldest_first = 1;
     cpl_ready_pct = 100;
-    model.group = 1;
-    for (int i = 0; i < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 400; i++)
-      send_read(any_line(), i % 8);
-    wait_quiet(40000, "throughput phase");
-    model.group = 0;
-    if (model.group_done_edges.size() < THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW + 300)
-      bench_fail("throughput phase completed too few reads");
-    // Measure after the warm-up, once the backlog of the first 128 reads,
-    // answered in random order, has drained
-    first = model.group_done_edges[THROUGHPUT_WARM_UP];
-    last = model.group_done_edges[THROUGHPUT_WARM_UP + THROUGHPUT_WINDOW];
-    window_cycles = last - first;
-    bench_note($sformatf("throughput window: %0d reads in %0d clk_port cycles", THROUGHPUT_WINDOW, window_cycles));
+    worst_cycles = 0;
+    over_limit = "";
+    for (int start = 0; start <= THROUGHPUT_RANDOM_STARTS; start++) begin
+      throughput_start(start, start > 0, window_cycles);
+      if (window_cycles > worst_cycles)
+        worst_cycles = window_cycles;
+      if (window_cycles > 2 * THROUGHPUT_WINDOW)
+        over_limit = $sformatf("%s, start %0d (%s) took %0d", over_limit, start,
+                               start > 0 ? "streams at random" : "streams in turn", window_cycles);
+    end
+    for (int k = 0; k < 4; k++)
+      controllers[k].oldest_first = 0;
 
     // R4: isolated reads at the head of their streams for the latency figure
     bench_note("R4 head latency phase");
@@ -1134,6 +1185,31 @@ module rob_top_tb;
     isolated_max = model.phase_latency_max;
     bench_note($sformatf("isolated reads: %0d measured, largest latency %0d", model.phase_latency_count, isolated_max));
 
+    // Answer each read 1 to 3 clk_mc cycles after its command (model
+    // latency 0 to 2), with idle cycles between the beats of one read in
+    // four. Those reads are shuffled because isolated reads take the tags
+    // in turn, and a fixed pattern would keep them to one tag parity.
+    model.phase_latency_max = -1;
+    model.phase_latency_count = 0;
+    hist_before = model.latency_hist;
+    for (int i = 0; i < HEAD_READS; i++)
+      gap_reads.push_back(i % 4 == 3);
+    gap_reads.shuffle();
+    for (int i = 0; i < HEAD_READS; i++) begin
+      set_controllers(100, 100, 0, 2, 2, 8, gap_reads[i] ? 50 : 0);
+      send_read(any_line(), $urandom_range(7, 0));
+      wait_quiet(600, "isolated read");
+      wait_cycles($urandom_range(15, 0));
+    end
+    head_max = model.phase_latency_max;
+    bench_note($sformatf("isolated reads answered in 1 to 3 clk_mc cycles: %0d measured, largest latency %0d",
+                         model.phase_latency_count, head_max));
+    for (int i = 0; i < 32; i++)
+      if (model.latency_hist[i] > hist_before[i])
+        bench_note($sformatf("  latency %0d: %0d reads", i, model.latency_hist[i] - hist_before[i]));
+    if (head_max > isolated_max)
+      isolated_max = head_max;
+
     // R7: sustained mixed traffic with writebacks and parked reads
     bench_note("R7 mixed traffic phase");
     make_hot_lines(24);
@@ -1147,16 +1223,16 @@ module rob_top_tb;
     if (model.parked_reads < 20)
       bench_fail("workload produced fewer than 20 reads behind a tracked writeback");
 
-    // Print the ratio from integers, rounded up in the sixth decimal, so that
-    // a figure above its limit can never print at the limit
-    $display("FIGURE port_cycles_per_line %0d.%06d", window_cycles / THROUGHPUT_WINDOW,
-             ((window_cycles % THROUGHPUT_WINDOW) * 1000000 + THROUGHPUT_WINDOW - 1) / THROUGHPUT_WINDOW);
+    $display("FIGURE port_cycles_per_line %s", cycles_per_line(worst_cycles));
     $display("FIGURE head_latency_cycles %0.2f", real'(model.latency_max));
     bench_note($sformatf("head latency over %0d reads: largest %0d (isolated phase %0d)",
                          model.latency_count, model.latency_max, isolated_max));
     for (int i = 0; i < 32; i++)
       if (model.latency_hist[i] > 0)
         bench_note($sformatf("  latency %0d: %0d reads", i, model.latency_hist[i]));
+    if (over_limit != "")
+      bench_fail($sformatf("throughput above 2 clk_port cycles per line, more than %0d cycles for %0d reads: %s",
+                           2 * THROUGHPUT_WINDOW, THROUGHPUT_WINDOW, over_limit.substr(2, over_limit.len() - 1)));
   endtask
 
   // ------------------------------------------------------------------
@@ -3213,6 +3289,8 @@ module rob_top_tb;
       seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns))
       port_period_ps = longint'(period_ns * 1000.0);
+    if (test_name == "workload")
+      watchdog_ns = WORKLOAD_WATCHDOG_NS;
     void'($urandom(seed));
     model = new;
     for (int k = 0; k < 4; k++)
