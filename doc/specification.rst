@@ -244,12 +244,9 @@ edges from the edge that takes its last beat into the top:
    * - 5
      - first completion beat valid at the port
 
-Half 1 of such a read is usually still in its return buffer at edge 2 and is
-taken from its bank's port register once it gets there. If it misses its
-partition's turn at its bank in the cycle after half 0 is written at edge 1,
-it reaches the port register at the partition's next turn there, at edge 6,
-and the first completion beat is valid at edge 7. That meets the bound of
-seven edges with no edge spare.
+Half 1 of such a read is usually still in its return buffer at edge 2, and
+is taken from its bank's port register when its partition's turn at that bank
+comes. Only the second beat waits for it. The bound is seven edges.
 
 Atomics
 ~~~~~~~
