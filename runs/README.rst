@@ -370,3 +370,12 @@ corner.
      - 33 on 33 gcell edges
      - 0 judged, 0 router violations
      - 12,524 (78,630 cells)
+   * - r22
+     - both levels, settled stream heads picked first, six throughput starts (``c8f16df``, ``make signoff`` from a clean clone), release 1.3
+     - GDS; partition SIGNOFF PASS; top SIGNOFF OPEN (parasitics and electrical open under their tool rows); every own check passed
+     - +129.9 (partition); +27.8 (top)
+     - 0
+     - +4.4 (partition, FF); +20.7 (top, FF); flat +5.2 (FF)
+     - 23 on 23 gcell edges
+     - 0 judged, 0 router violations
+     - 12,827 (81,171 cells)
