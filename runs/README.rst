@@ -379,3 +379,12 @@ corner.
      - 23 on 23 gcell edges
      - 0 judged, 0 router violations
      - 12,827 (81,171 cells)
+   * - r23
+     - both levels, r22's design rebuilt on a new machine (``8413207``, ``make signoff`` from a clean clone)
+     - GDS; the same verdicts and recorded figures as r22
+     - +129.9 (partition); +27.8 (top)
+     - 0
+     - +4.4 (partition, FF); +20.7 (top, FF); flat +5.2 (FF)
+     - 23 on 23 gcell edges
+     - 0 judged, 0 router violations
+     - 12,827 (81,171 cells)
